@@ -1,0 +1,88 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and a second set of
+cases was raised later against the plan. Each row gives the failing case, its severity, the fix now in the
+specification (or the reason for none) and the test or run that covers it. "Open" in the last column means that the
+test or run has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The DP column (170.6 um with halos) left 27 um of a 198 um core, less than one 256x32, and the opposite
+       column needed 252 um for two levels.
+     - high
+     - One level per column, eight columns (plan, Floorplan).
+     - Floorplan script and its CI check; overflow at the first global route (open).
+   * - R2
+     - A 320 ps insertion target was below what 475 um of clock path and two buffer levels allow.
+     - medium
+     - A budget per segment, one leaf level below each tap, clock gates only near the root, limit 350 ps.
+     - Insertion and skew script at SS with the derate (open).
+   * - R3
+     - Port registers 60 ps apart met the skew target but failed sign-off's port-register bar.
+     - medium
+     - Registers on port paths within 35 ps of their clock's mean arrival.
+     - Sign-off's clocks check and the skew script (open).
+   * - R4
+     - The A1 sticky bit lost half of isolated events across the clock crossing, had no reset and needed a 250 um
+       path through spares.
+     - high
+     - A ``clk_core`` spare flop beside the counters, set from their registered event, cleared by the control
+       strobe and by the core reset through D.
+     - A1 bench run and A1 four-state reset run (open); A0 counters on isolated events of both phases (bench).
+   * - R5
+     - The spare clusters named a MUX2, which the kit lacks.
+     - low
+     - AO22x1 with the cluster's INV.
+     - Spare-cell script (open).
+   * - R6
+     - A reset of one domain during a node command could hang the handshake or write a wrong node.
+     - high
+     - Staging in the register file, a request held for the whole command, stop before the next write, update
+       error on a core reset, no restart.
+     - Bench runs with each reset at each point of a command.
+   * - R7
+     - A0 could pass strict and feasible lookups on set 0.
+     - medium
+     - Set 0 fails strict and feasible in A0.
+     - Bench corner cases with set 0 holding a matching slot in each mode.
+   * - R8
+     - A ready output could accept a transfer after its reset was asserted.
+     - medium
+     - Synchronous reset inside, ready and valid outputs from the synchronized reset.
+     - Bench runs that assert each reset during a handshake; four-state reset run (open).
+   * - R9
+     - 100 ps of slack kept for A1 was less than one trip to a spare cluster.
+     - medium
+     - 300 ps at SS on the D inputs of ``vrd_pass``, the interrupt and read-data registers, clusters within 10 um.
+     - Timing report of those endpoints and the spare script (open).
+   * - R10
+     - The leaf table, not the node tables, bounds the number of nodes.
+     - low
+     - Stated in the plan; no leaf write when ``child_vec`` is all ones.
+     - Bench cases that fill the leaf table and run a block past it.
+   * - S1
+     - A reset that asserted asynchronously into synchronous logic could clear the staging registers an edge before
+       the command request, so the core wrote a node from cleared values.
+     - high
+     - Reset assertion is synchronized as well as release, and the ports follow the same clocked reset.
+       The minimum lengths include the synchronizer's cycles.
+     - Bench runs with resets at every cycle of a command; zero-delay simulation cannot show the race itself.
+   * - S2
+     - Staging registers could be overwritten while the update unit still read them, and a second start was lost.
+     - high
+     - Writes to staging registers and ``CMD`` get SLVERR while busy and change nothing.
+     - Bench AXI run with such writes in each phase of a command.
+   * - S3
+     - Columns 6 and 7 stand back to back, so about 70 um of their seam was over 30 um from any cluster site.
+     - medium
+     - A strip of rows between columns 6 and 7 for spare clusters.
+     - Spare-cell script's coverage check (open).

@@ -1,0 +1,420 @@
+Ejea-uRPF interface
+===================
+
+Ejea-uRPF takes one source-address lookup per ``clk_core`` cycle on a valid/ready port, walks its route tables and
+returns a pass or fail verdict with the lookup's tag a fixed 25 cycles later. Software programs the tables, reads the
+counters and takes the interrupt over a 32-bit AXI4-Lite slave on ``clk_ctrl``. This note gives everything that can be
+seen at the ports and registers, which is what the testbench checks. The algorithm and table formats are in the
+plan (*Ejea-uRPF plan*, sections Lookup and Tables).
+
+Clocks and resets
+-----------------
+
+``clk_ctrl`` runs at half the frequency of ``clk_core`` and its rising edges coincide with every other rising edge of
+``clk_core``. Both clocks must run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``
+     - in
+     - Lookup pipeline, update unit and counters, 1.0 GHz
+   * - ``clk_ctrl``
+     - in
+     - AXI4-Lite slave, register file and interrupt, 500 MHz
+   * - ``rst_core_n``
+     - in
+     - Asynchronous, active low, resets the ``clk_core`` domain only
+   * - ``rst_ctrl_n``
+     - in
+     - Asynchronous, active low, resets the ``clk_ctrl`` domain only
+
+Each reset pin is sampled by a two-flop synchronizer on its own clock. Assertion and release both take effect at
+a clock edge, two or three edges of that clock after the pin changes. Every register of the domain and every ready,
+valid and interrupt output of the domain follow the synchronized reset on the same edge, so no port accepts or offers
+a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - What it clears
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - Lookups in flight (their verdicts are never driven), the update unit (a command in progress is abandoned),
+       the counters and ``lkup_ready``
+   * - ``rst_ctrl_n``
+     - 4 ``clk_ctrl`` cycles
+     - The AXI slave (a transfer in progress gets no response), the registers listed with a reset value below, the
+       command request and ``irq``
+
+The minimum lengths make sure that the control side sees every core reset at one of its own edges, so that it can
+drop the command request before the core leaves reset. The SRAM contents, and the staging registers of the update
+commands, are kept through both resets.
+
+Lookup request (west edge)
+--------------------------
+
+A lookup is accepted at a rising edge of ``clk_core`` at which ``lkup_valid`` and ``lkup_ready`` are both high. The
+block never depends on ``lkup_valid`` being held. ``lkup_ready`` comes straight from a register. It is low while the
+core is in reset, and for one cycle each time the update unit takes a slot to write an SRAM. There is no other
+back-pressure, so with no update pending the block accepts a lookup in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``lkup_valid``
+     - in
+     - 1
+     - Request valid
+   * - ``lkup_ready``
+     - out
+     - 1
+     - Request accepted at this edge if valid
+   * - ``lkup_addr``
+     - in
+     - 128
+     - Source address. An IPv4 address is in bits 127:96, and bits 95:0 are ignored for IPv4.
+   * - ``lkup_family``
+     - in
+     - 1
+     - 0 IPv4, 1 IPv6
+   * - ``lkup_iif``
+     - in
+     - 16
+     - Ingress interface. Interface 0 never matches.
+   * - ``lkup_mode``
+     - in
+     - 2
+     - 0 off, 1 strict, 2 feasible, 3 loose
+   * - ``lkup_tag``
+     - in
+     - 16
+     - Returned with the verdict
+
+Verdict (east edge)
+-------------------
+
+The verdict link is valid-only and has no back-pressure. A lookup accepted at edge *n* has its verdict on the port
+from edge *n* + 24 to edge *n* + 25, so that a receiver samples ``vrd_valid`` high at edge *n* + 25. Verdicts leave
+in accepted order, one for every lookup. ``vrd_pass`` and ``vrd_tag`` are 0 whenever
+``vrd_valid`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``vrd_valid``
+     - out
+     - 1
+     - Verdict valid for one cycle
+   * - ``vrd_pass``
+     - out
+     - 1
+     - 1 pass, 0 fail
+   * - ``vrd_tag``
+     - out
+     - 16
+     - The lookup's tag
+
+The verdict of each lookup follows from the tables as they stand when it is read (see Ordering below) and from the
+enable bit of ``CTRL`` as sampled when the lookup is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition, in order of priority
+     - Verdict
+   * - ``CTRL.enable`` clear, or mode off
+     - pass
+   * - No route (leaf value 512 or more)
+     - fail
+   * - Route to set 0, mode strict or feasible
+     - fail
+   * - Route to set 0, mode loose
+     - pass
+   * - Mode strict
+     - pass if slot 0 of the set is not 0 and equals ``lkup_iif``
+   * - Mode feasible
+     - pass if any slot of the set is not 0 and equals ``lkup_iif``
+   * - Mode loose
+     - pass
+
+AXI4-Lite slave (south edge)
+----------------------------
+
+The slave has a 12-bit byte address and 32-bit data and handles one write and one read at a time. A write is accepted
+at a ``clk_ctrl`` edge at which ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high. ``s_axi_awready`` and
+``s_axi_wready`` are raised together, for that one edge, and the response follows with ``s_axi_bvalid`` until
+``s_axi_bready``. A read is accepted with ``s_axi_arready`` at an edge with ``s_axi_arvalid`` high, and the data
+follows with ``s_axi_rvalid`` until ``s_axi_rready``. No new address is accepted on a channel while its response
+waits. Address bits 1:0 are ignored. ``s_axi_wstrb`` selects the bytes that a write changes, also for
+write-one-to-clear bits. ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` are 0 while their valid is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1
+   * - ``s_axi_wdata``
+     - in
+     - 32
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1
+   * - ``s_axi_bresp``
+     - out
+     - 2
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1
+   * - ``s_axi_araddr``
+     - in
+     - 12
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - out, in
+     - 1
+   * - ``s_axi_rdata``
+     - out
+     - 32
+   * - ``s_axi_rresp``
+     - out
+     - 2
+   * - ``irq``
+     - out
+     - 1
+
+The response is OKAY (0) unless one of these holds, in which case it is SLVERR (2) and the access has no effect.
+
+* A read or write of a core-domain register (``CMD`` and the counters) while ``STATUS.core_reset`` is set.
+* A write to ``CMD`` or to any staging register while ``STATUS.busy`` is set.
+* A write to ``CMD`` with kind 3.
+
+Reads of unmapped addresses return 0 and writes to them or to read-only registers are ignored, both with OKAY.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x55525046
+     - Identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``enable``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - (live)
+     - [0] ``core_reset``, [1] ``busy``
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - [0] ``update_done``, [1] ``update_error``
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [0] ``update_done``, [1] ``update_error``
+   * - 0x014
+     - ``CMD``
+     - RW
+     - 0
+     - [1:0] ``kind`` (0 node, 1 DP word, 2 set). A write starts the command. A read returns the last kind
+       written and [8] ``busy``.
+   * - 0x020
+     - ``NODE_ADDR``
+     - RW
+     - none
+     - [3:0] ``level`` (1 to 9), [15:8] ``node``
+   * - 0x024
+     - ``CHILD_VEC_LO``
+     - RW
+     - none
+     - ``child_vec`` [31:0]
+   * - 0x028
+     - ``CHILD_VEC_HI``
+     - RW
+     - none
+     - ``child_vec`` [63:32]
+   * - 0x02C
+     - ``BASES``
+     - RW
+     - none
+     - [15:0] ``child_base``, [31:16] ``leaf_base``
+   * - 0x030
+     - ``DP_ADDR``
+     - RW
+     - none
+     - [10:0] DP word
+   * - 0x034
+     - ``DP_ENTRY0``
+     - RW
+     - none
+     - [18:0] entry for key bit 117 clear
+   * - 0x038
+     - ``DP_ENTRY1``
+     - RW
+     - none
+     - [18:0] entry for key bit 117 set
+   * - 0x03C
+     - ``SET_ADDR``
+     - RW
+     - none
+     - [8:0] set index
+   * - 0x040
+     - ``SET_IF01``
+     - RW
+     - none
+     - [15:0] slot 0, [31:16] slot 1
+   * - 0x044
+     - ``SET_IF23``
+     - RW
+     - none
+     - [15:0] slot 2, [31:16] slot 3
+   * - 0x080 + 8k
+     - counter k, low word
+     - RO
+     - 0
+     - count [31:0]. The read also captures count [47:32] for the high word.
+   * - 0x084 + 8k
+     - counter k, high word
+     - RO
+     - 0
+     - [15:0] the count [47:32] captured at the last low-word read of any counter
+   * - 0x100 + 4i
+     - ``LEAF[i]``, i = 0 to 63
+     - RW
+     - none
+     - [11:0] expanded leaf at position *i*
+
+Fields not listed read 0 and ignore writes. Registers marked "none" have no reset and keep their value through
+``rst_ctrl_n``. The counters (k = 0 to 5) are, in order, lookups, passes, fails, null-route lookups, empty-set
+lookups and update writes. They are 48 bits wide, reset by ``rst_core_n``, wrap at 2^48 and cannot be written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counts, for every lookup as its verdict leaves, or for every SRAM write
+   * - lookups
+     - every lookup
+   * - passes, fails
+     - by ``vrd_pass``
+   * - null-route lookups
+     - enabled, mode not off, route to set 0
+   * - empty-set lookups
+     - enabled, mode not off, route to a set other than 0 whose four slots are 0
+   * - update writes
+     - every SRAM write slot (a node at levels 1 to 4 writes two macros in one slot)
+
+``irq`` is registered on ``clk_ctrl`` and is high one cycle after any bit of ``IRQ_STATUS`` and the same bit of
+``IRQ_ENABLE`` are both set.
+
+Update commands
+---------------
+
+Software fills the staging registers and writes ``CMD``. The block then holds ``STATUS.busy`` until the command
+has finished, sets ``IRQ_STATUS.update_done`` or ``IRQ_STATUS.update_error``, and clears ``busy`` in the same
+``clk_ctrl`` cycle. Each SRAM write takes one lookup slot (``lkup_ready`` low for one cycle).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Writes
+   * - 0, node
+     - The leaf block of the node, then the node word at ``NODE_ADDR``
+   * - 1, DP word
+     - DP word ``DP_ADDR`` with ``DP_ENTRY1`` in bits 37:19 and ``DP_ENTRY0`` in bits 18:0
+   * - 2, set
+     - Set ``SET_ADDR`` with slots 0 to 3 from ``SET_IF01`` and ``SET_IF23``
+
+For a node command the block derives ``leaf_vec`` from the 64 expanded leaves (bit *i* set where *i* is 63 or
+``LEAF[i]`` differs from ``LEAF[i+1]``), so the number of runs *r* is the population count of ``leaf_vec``. Unless
+``child_vec`` is all ones, it writes the first leaf of each run, four to a 64-bit word with the first in bits 15:0,
+to leaf indices ``leaf_base`` to ``leaf_base`` + *r* - 1 in ascending order. The slots after the last run in the last
+word are written as 0. It then writes the node word. At levels 5 to 9 only bits 5:0 of ``node`` are used.
+
+A node command ends in ``update_error`` with no SRAM written when ``level`` is 0 or over 9, or when a leaf block is
+written and ``leaf_base`` is not a multiple of 4 or ``leaf_base`` + *r* is over 4,096. A command is also ended with
+``update_error`` when the core enters reset while it is busy; the writes already made stay.
+
+Software makes a change safe for lookups in flight by writing the new leaves to a free block before it rewrites
+the node that points to them, and by rewriting a node before the parent that points to it.
+
+Ordering
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - An SRAM write and lookups
+     - Each lookup sees every SRAM either wholly before or wholly after each write: a lookup accepted before the
+       write's slot reads the old contents, one accepted after it reads the new.
+   * - Two writes of one command
+     - Made in the order given above, one at a time.
+   * - A write to a staging register or ``CMD`` while ``busy``
+     - SLVERR, no change. The command runs on the values it started with.
+   * - A read of a counter and an increment in the same cycle
+     - The order is free. A read returns the count at the ``clk_ctrl`` edge that loads the read data, which lags the
+       verdict port by at most four ``clk_core`` cycles.
+   * - Low-word reads of two counters before the high-word read
+     - The high word belongs to the later low-word read.
+   * - A write-one-to-clear and a new event on the same bit in one cycle
+     - The bit ends set.
+   * - A read and a write of one register accepted at the same edge
+     - The read returns the value before the write.
+   * - ``rst_core_n`` during lookups
+     - Every lookup whose verdict has not left by the edge at which the core reset takes effect is lost, and
+       ``lkup_ready`` is low from that edge.
+   * - ``rst_core_n`` during a command
+     - The command stops; the writes already made stay. The control side drops the request, sets
+       ``update_error`` and clears ``busy``. No command restarts by itself.
+   * - ``rst_ctrl_n`` during a command
+     - The request falls with the reset. The core finishes the SRAM write in flight, if any, makes no further write,
+       and no interrupt status is set.
+   * - ``rst_ctrl_n`` during an AXI transfer
+     - The transfer gets no response. The ready and valid outputs are low from the edge at which the reset takes
+       effect.
+   * - Both resets together
+     - Each acts as alone. Lookups resume when the core leaves reset, answered as in mode off until ``CTRL.enable``
+       is written.

@@ -1,0 +1,299 @@
+Ejea-uRPF plan
+==============
+
+Ejea-uRPF is the unicast reverse-path-forwarding check engine of the line-card chip, one instance for each
+400 Gb/s port group. It takes one source-address lookup per cycle at 1.0 GHz from the ingress parser, walks a
+multibit trie held in 20 single-port SRAM macros and returns a pass or fail verdict a fixed 25 cycles later. One
+lookup per cycle is 1,000 M lookups/s, which covers the 595 Mpps of a 400 Gb/s group of minimum-size packets.
+Software programs the tables over AXI4-Lite through an update unit that takes one lookup slot for each SRAM
+write. The block is hardened flat in ASAP7 as one level, ``urpf``. The ports, registers and every outcome that
+can be seen outside are specified in *Ejea-uRPF interface*.
+
+Lookup
+------
+
+The search key is ``{lkup_family, lkup_addr}``, 129 bits. For IPv4 the address is in ``lkup_addr[127:96]`` and the
+lower 96 bits are taken as zero. The direct-pointing (DP) table is indexed by the top 12 bits of the key
+(``key[128:117]``), so each family has 2,048 entries. Each trie level then takes the next 6 bits *b*, so level
+*L* uses ``lkup_addr[122-6L : 117-6L]`` (``[116:111]`` at level 1, ``[68:63]`` at level 9). IPv4 to /32 needs four
+levels and IPv6 to /64 needs nine.
+
+* A DP entry is 19 bits. With bit 18 set it points to level-1 node ``entry[7:0]``. With bit 18 clear,
+  ``entry[11:0]`` is a leaf value and the lookup ends at the DP table.
+* A node holds ``child_vec[63:0]``, ``leaf_vec[63:0]``, ``child_base[15:0]`` and ``leaf_base[15:0]``. If
+  ``child_vec[b]`` is set, the lookup goes on to node ``child_base + popcount(child_vec[b-1:0])`` of the next
+  level, taken modulo that level's node count (256 for levels 1 to 4, 64 for levels 5 to 9). Otherwise the lookup
+  ends with leaf index ``leaf_base + popcount(leaf_vec[b-1:0])``, modulo 4,096.
+* Both counts take the bits strictly below *b*, so ``leaf_vec[i]`` marks the last position of each run of equal
+  expanded leaves. A child bit at the last level of the family (level 4 for IPv4, level 9 for IPv6) is read as a
+  leaf.
+* A leaf value is 12 bits. A value of 512 or more means no route. Otherwise it is the index of an interface set.
+  Set 0 is the reserved null-route set.
+* A set holds four 16-bit interfaces, slot 0 first. Interface 0 marks an empty slot and never matches.
+
+.. list-table:: A0 verdict
+   :header-rows: 1
+
+   * - Mode
+     - Pass when
+   * - off
+     - always, and no table is read
+   * - strict
+     - a route exists, the set is not set 0, and slot 0 equals ``lkup_iif``
+   * - feasible
+     - a route exists, the set is not set 0, and a non-empty slot equals ``lkup_iif``
+   * - loose
+     - a route exists (set 0 counts as a route in A0)
+
+While ``CTRL.enable`` is clear (its reset value) every lookup is answered as in mode off, so verdicts are defined
+before software has written the tables. A lookup takes the enable bit as it stands when the lookup is accepted.
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Word
+   * - fakeram7_2048x39
+     - 1
+     - DP table, 4,096 entries
+     - entry 1 in bits 37:19, entry 0 in bits 18:0, selected by ``key[117]``; word ``key[128:118]``
+   * - fakeram_256x128
+     - 4
+     - levels 1 to 4
+     - ``leaf_vec`` in bits 127:64, ``child_vec`` in bits 63:0
+   * - fakeram7_256x32
+     - 4
+     - levels 1 to 4
+     - ``leaf_base`` in bits 31:16, ``child_base`` in bits 15:0
+   * - fakeram7_64x256
+     - 5
+     - levels 5 to 9
+     - ``leaf_base`` 159:144, ``child_base`` 143:128, ``leaf_vec`` 127:64, ``child_vec`` 63:0, the rest 0
+   * - fakeram_256x64
+     - 4
+     - leaf table, 4,096 leaves
+     - leaf index *i* is in bank ``i[11:10]``, word ``i[9:2]``, bits ``16*i[1:0] +: 12``
+   * - fakeram_256x64
+     - 2
+     - set table, 512 sets
+     - set *s* is in bank ``s[8]``, word ``s[7:0]``, slot *k* in bits ``16k +: 16``
+
+The macros are single-port and have no write mask. They take 218 ps from clock to data, 240 ps with the 10% derate
+of a view that is only typical. Each macro sits behind a wrapper of its own type. The project's own behavioural
+models store the written data, and give unknown read data in the cycle after a write or after a cycle with
+``ce_in`` low. The RTL never uses such read data, because a slot that writes or does not enable a macro carries no
+lookup that reads it.
+
+The leaf table, not the node tables, bounds the number of nodes. It has 1,024 words, and every node whose
+``child_vec`` is not all ones needs at least one word of its own, so at most 1,024 such nodes can be live, against
+1,344 node slots.
+
+Pipeline
+--------
+
+Everything in the lookup path runs on ``clk_core``. A level takes two cycles. In the first the node word leaves the
+macros, is masked with a mask decoded one cycle earlier from *b*, and is reduced to partial population counts,
+which are registered beside the macros. In the second the partial counts are summed, the base is added, and the
+next node index drives the next level's address pins directly. The 160-bit node word therefore never leaves its
+level's channel. Only the node index and the lookup's context (the remaining key bits, ``iif``, mode, tag and the
+result so far) travel between levels. A lookup that has ended keeps its result and does not enable the macros of
+the later levels.
+
+.. list-table:: Edges after the accepting edge *n*
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - *n*
+     - ingress register loads the lookup or a write slot
+   * - *n* + 1
+     - DP macro takes its address
+   * - *n* + 2
+     - DP entry registered, level-1 macros take their address
+   * - *n* + 2L + 1
+     - level *L* partial counts registered (L = 1 to 9)
+   * - *n* + 2L + 2
+     - level *L* + 1 macros take their address (L = 1 to 8), leaf banks at *n* + 20
+   * - *n* + 21
+     - leaf value registered
+   * - *n* + 22
+     - set banks take their address
+   * - *n* + 23
+     - ``match[3:0]``, ``empty`` and ``null_route`` registered
+   * - *n* + 24
+     - verdict output registers load, and the receiver samples them at *n* + 25
+
+The latency is fixed at 25 cycles, against the specification's limit of 38. The plan allowed up to five transport
+registers between floorplan channels. None is built, because every hop between channels is under 200 um and is
+driven in one cycle at SS. The 13 cycles left are a reserve, to be spent only where placed timing shows a wire that
+cannot be driven in one cycle.
+
+All nine levels are in line. The requirements accept seven to nine, with a second pass at half rate for IPv6
+lookups past the in-line levels. Fewer levels remove level logic and add the second pass, so the cell count can
+only fall below that of nine levels, which is already below the planned 48,000 (see Size below). Nine levels is
+therefore the value nearest the plan, and the second pass is not built.
+
+Update unit
+-----------
+
+Software writes a command into staging registers in the register file and starts it by writing ``CMD``. The update
+unit computes ``leaf_vec`` from the 64 expanded leaves, packs the first leaf of each run four to a word starting at
+``leaf_base``, writes the leaf words in ascending order and then the node word. DP words and set words have
+commands of their own, with one write each. A node command takes at most 17 writes, and none for the leaves when
+``child_vec`` is all ones.
+
+Each SRAM write takes one lookup slot. The update unit loads the address and data of one write into its bus
+registers, and then asks the slot arbiter for a slot. The arbiter drops ``lkup_ready`` for one cycle and sends a
+write token down the pipeline in place of a lookup. When the token reaches the stage of its target macro, that
+macro is written instead of read, so every lookup sees each SRAM wholly before or wholly after each write. The
+bus registers broadcast the address and data to every macro and hold them until the token has passed its target,
+so only one write is in flight. The token enters the pipeline at least one cycle after the bus loads, and the
+earliest target (the DP table) takes it one cycle later, so the bus paths to the macros are timed as two-cycle
+paths. An assertion in the update unit checks that the bus never loads while a token is in flight.
+
+The staging registers hold still while a command runs, because the slave refuses writes to them with SLVERR while
+``busy`` is set. The update unit reads the leaves one position a cycle, collects the run heads, and holds the word
+being written in its own registers.
+
+Control and clock domains
+-------------------------
+
+``clk_ctrl`` carries the AXI4-Lite slave, the register file and the interrupt. ``clk_core`` carries the pipeline,
+the update unit and the counters. The two clocks come from one source and their rising edges are aligned, so every
+path between them is timed in one core cycle and no synchronizer is needed. A core event is held until the control
+side has seen it, and a control strobe lasts one ``clk_ctrl`` cycle, which is two core cycles, so every crossing
+signal is either a level or an idempotent write.
+
+.. list-table:: Signals between the domains
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Kind
+   * - ``enable``
+     - control to core
+     - level
+   * - command request and kind
+     - control to core
+     - level, held until the core reports done or the control side sees the core in reset
+   * - staging registers
+     - control to core
+     - held while busy
+   * - done and error
+     - core to control
+     - level, held until the request falls
+   * - core reset state
+     - core to control
+     - level, at least two core cycles long
+   * - counters
+     - core to control
+     - sampled at a control edge, all bits launched at one core edge
+
+A command runs under the request, which stays high until the command is done. The core stops before its next write
+when the request falls. The control side drops the request and sets update error when it sees the core in reset,
+and no command restarts by itself.
+
+The counters are 48 bits. Each is read as two words, with the high word captured when the low word is read. Their
+high 16 bits sit behind a clock gate that opens only on a carry. The AXI slave registers its one-hot read and write
+selects and its write data before use, so each register's select is a net of its own.
+
+Resets
+------
+
+Each reset acts on its own domain only. Each reset pin goes through a two-flop synchronizer on its own clock, built
+from flip-flops without scan or reset, and the logic behind it resets synchronously. The synchronizer asserts and
+releases on a clock edge, so every register of the domain and every ready, valid and interrupt output change on one
+edge. An asynchronous assertion would instead reach the flops' D inputs at different times and let one register
+leave reset a cycle before another, for example a command request that stays high for a cycle after its staging
+registers cleared. The minimum reset lengths (8 core cycles, 4 control cycles) cover the synchronizer's two or three
+cycles and let the control side see every core reset at one of its edges. The SRAM contents survive both resets.
+
+Size
+----
+
+To be filled from the first synthesis.
+
+Floorplan
+---------
+
+To be filled from the first placement.
+
+Clocks
+------
+
+Both clocks enter at the southwest corner, and the farthest sinks are about 475 um away. A trunk on M6 and M7 with
+non-default rules runs from the corner to the die centre, then an H-tree reaches taps in each channel and in the
+south band, and the tree builder makes only the leaf trees below the taps. Insertion is measured at SS with the 5%
+late derate, to every flip-flop, clock gate and macro clock pin.
+
+.. list-table:: Insertion budget at SS
+   :header-rows: 1
+
+   * - Segment
+     - ps
+   * - port to trunk driver, trunk and H-tree (about 0.4 ps/um over 475 um)
+     - 190
+   * - tap buffer
+     - 50
+   * - leaf level
+     - 55
+   * - 5% late derate and margin
+     - 55
+   * - limit
+     - 350
+
+The skew target is 60 ps against the specification's 80 ps. Registers on port paths are held within 35 ps of their
+clock's mean arrival, below sign-off's 50 ps at 1 GHz, so that the lookup registers at *t* and the verdict registers
+at *t* + 60 ps cannot both pass. Both clocks share the trunk and are balanced to one insertion, so paths between
+them see no more skew than the core's own. Clock gates are used only for register groups that change rarely
+(command staging, register file, counter high words), which lie in the south band near the root, so no gate adds a
+level on the way to the farthest sinks.
+
+Power grid
+----------
+
+M1 and M2 carry follow-pins, M5 and M6 straps with a macro grid over each SRAM's M4 supply pins, then M7 straps,
+and M8 and M9 straps as the chip's grid. The feed points are taken as the chip's bumps over the block, a staggered
+array of 100 um pitch for each net. The static drop must stay within 3% of 0.63 V on each rail at SS, with the macro
+powers of the specification added (5 mW for the 2048x39, 4 mW for each 256x128 and 64x256, 3 mW for each 256x64
+and 2 mW for each 256x32).
+
+Test
+----
+
+All flip-flops but the reset synchronizers are scan flops (ASAP7 SDFH, which has only QN, so chains invert).
+There are 16 chains of at most 600 flops, each in one clock domain, with ``scan_in`` and ``scan_out`` on the north
+edge. Scan shift runs both clocks at 100 MHz. Clock gates take their test enable from ``scan_en``.
+
+Spares and A1
+-------------
+
+Signals route on M2 to M7 only, so a metal-only change never touches M1. Spare clusters are placed after global
+placement, at least 2% of cell area, with no core point more than 30 um from a cluster. A cluster holds NAND2, NOR2,
+INV, AOI21, XOR2, a 2:1 mux and one scan flop tied to a nearby clock leaf and stitched into a chain. ASAP7 has no
+mux cell, so the mux is an AO22x1 whose select complement comes from the cluster's INV. Columns 6 and 7 stand back
+to back with no channel between them, so a strip of rows is kept between them for clusters.
+
+A1 changes two things, using only spares and metal from V1 up.
+
+* A loose lookup that ends on set 0 fails, so set 0 fails in every checking mode. Mode off is unchanged.
+* A clear-on-write sticky status bit, which raises ``irq``, is set when a lookup reads a set other than set 0 with
+  no non-empty slot.
+
+A0 prepares for both as follows.
+
+* The verdict stage registers ``null_route`` and ``empty`` with each lookup, and the counters register the same
+  events for their increments.
+* The A1 sticky bit is a ``clk_core`` spare flop next to the counters. It is set from the counters' registered
+  empty-set event, cleared by the one-cycle ``clk_ctrl`` write strobe, and cleared by the core reset through its D
+  input, because the spare flop has no reset pin. The control side reads it as a level and ORs it into the
+  interrupt.
+* A cluster with a ``clk_core`` flop stands within 10 um of the counters' event registers, and one within 10 um
+  of the verdict output registers and of the interrupt and read-data registers.
+* The A0 layout keeps at least 300 ps of setup slack at SS on the D inputs of ``vrd_pass``, the interrupt register
+  and the read-data register, which is what a trip through two spare gates costs.
