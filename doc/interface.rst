@@ -154,11 +154,11 @@ enable bit of ``CTRL`` as sampled when the lookup is accepted.
 AXI4-Lite slave (south edge)
 ----------------------------
 
-The slave has a 12-bit byte address and 32-bit data and handles one write and one read at a time. A write is accepted
-at a ``clk_ctrl`` edge at which ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high. ``s_axi_awready`` and
-``s_axi_wready`` are raised together, for that one edge, and the response follows with ``s_axi_bvalid`` until
-``s_axi_bready``. A read is accepted with ``s_axi_arready`` at an edge with ``s_axi_arvalid`` high, and the data
-follows with ``s_axi_rvalid`` until ``s_axi_rready``. No new address is accepted on a channel while its response
+The slave has a 12-bit byte address and 32-bit data and handles one write and one read at a time. Once
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, ``s_axi_awready`` and ``s_axi_wready`` are raised together
+for one cycle, so the write is accepted at the next ``clk_ctrl`` edge. The register changes, and ``s_axi_bvalid``
+rises, one cycle after that edge, and the response stays until ``s_axi_bready``. A read works the same way with
+``s_axi_arready``, and its data follows with ``s_axi_rvalid`` until ``s_axi_rready``. No new address is accepted on a channel while its response
 waits. Address bits 1:0 are ignored. ``s_axi_wstrb`` selects the bytes that a write changes, also for
 write-one-to-clear bits. ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` are 0 while their valid is low.
 
@@ -214,7 +214,8 @@ The response is OKAY (0) unless one of these holds, in which case it is SLVERR (
 * A write to ``CMD`` or to any staging register while ``STATUS.busy`` is set.
 * A write to ``CMD`` with kind 3.
 
-Reads of unmapped addresses return 0 and writes to them or to read-only registers are ignored, both with OKAY.
+A read answered with SLVERR returns 0. Reads of unmapped addresses return 0 and writes to them or to read-only
+registers are ignored, both with OKAY. A write to ``CMD`` starts a command only when ``s_axi_wstrb[0]`` is set.
 
 Register map
 ------------
@@ -374,7 +375,8 @@ word are written as 0. It then writes the node word. At levels 5 to 9 only bits 
 
 A node command ends in ``update_error`` with no SRAM written when ``level`` is 0 or over 9, or when a leaf block is
 written and ``leaf_base`` is not a multiple of 4 or ``leaf_base`` + *r* is over 4,096. A command is also ended with
-``update_error`` when the core enters reset while it is busy; the writes already made stay.
+``update_error`` when the core enters reset while it is busy; the writes already made stay. When the command ends
+and the core reset is seen in the same ``clk_ctrl`` cycle, ``update_error`` is set and ``update_done`` is not.
 
 Software makes a change safe for lookups in flight by writing the new leaves to a free block before it rewrites
 the node that points to them, and by rewriting a node before the parent that points to it.
