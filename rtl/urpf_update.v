@@ -123,8 +123,14 @@ module urpf_update (
 
   always @(*) begin
     word_heads = {12'd0, pack_q};
-    if (boundary)
-      word_heads[12*slot_q +: 12] = leaf_q;
+    if (boundary) begin
+      case (slot_q)
+        2'd0:    word_heads[11:0]  = leaf_q;
+        2'd1:    word_heads[23:12] = leaf_q;
+        2'd2:    word_heads[35:24] = leaf_q;
+        default: word_heads[47:36] = leaf_q;
+      endcase
+    end
   end
 
   wire [63:0] leaf_word = {4'd0, word_heads[47:36], 4'd0, word_heads[35:24], 4'd0, word_heads[23:12], 4'd0, word_heads[11:0]};
