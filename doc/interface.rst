@@ -214,7 +214,8 @@ The response is OKAY (0) unless one of these holds, in which case it is SLVERR (
 * A write to ``CMD`` or to any staging register while ``STATUS.busy`` is set.
 * A write to ``CMD`` with kind 3.
 
-A read answered with SLVERR returns 0. Reads of unmapped addresses return 0 and writes to them or to read-only
+A read answered with SLVERR returns 0. ``STATUS.core_reset`` is the core's synchronized reset sampled at each ``clk_ctrl`` edge, so it follows the core reset
+one control cycle late, and the rules above use it. Reads of unmapped addresses return 0 and writes to them or to read-only
 registers are ignored, both with OKAY. A write to ``CMD`` starts a command only when ``s_axi_wstrb[0]`` is set.
 
 Register map

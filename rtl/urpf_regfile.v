@@ -228,10 +228,18 @@ module urpf_regfile (
                      | write_dp_addr_q | write_dp_entry0_q | write_dp_entry1_q
                      | write_set_addr_q | write_set_if01_q | write_set_if23_q | (|write_leaf_q);
 
+  // CORE RESET STATE
+  // Sampled once a control cycle, so that responses and read data start from a control register.
+  reg core_rst_q;
+
+  always @(posedge clk) begin
+    core_rst_q <= core_rst;
+  end
+
   wire kind_written  = write_strobe_q[0];
   wire kind_reserved = kind_written & (write_data_q[1:0] == KIND_RESERVED);
 
-  assign write_error = ((write_cmd_q | write_count_q) & core_rst)
+  assign write_error = ((write_cmd_q | write_count_q) & core_rst_q)
                      | ((write_cmd_q | write_staging) & cmd_req_q)
                      | (write_cmd_q & kind_reserved);
 
@@ -239,9 +247,9 @@ module urpf_regfile (
   wire command_start = write_cmd_q & kind_written & ~write_error;
 
   // The core's reset ends a busy command with an error, ahead of a done seen in the same cycle.
-  wire command_end   = cmd_req_q & (core_rst | cmd_done | cmd_error);
-  wire event_done    = cmd_req_q & ~core_rst & cmd_done & ~cmd_error;
-  wire event_error   = cmd_req_q & (core_rst | cmd_error);
+  wire command_end   = cmd_req_q & (core_rst_q | cmd_done | cmd_error);
+  wire event_done    = cmd_req_q & ~core_rst_q & cmd_done & ~cmd_error;
+  wire event_error   = cmd_req_q & (core_rst_q | cmd_error);
 
   wire [1:0] irq_clear = {2{write_irq_status_q & write_strobe_q[0]}} & write_data_q[1:0];
 
@@ -286,7 +294,7 @@ module urpf_regfile (
   always @(posedge clk) begin
     if (rst)
       count_high_q <= 16'd0;
-    else if (|read_count_low_q & ~core_rst)
+    else if (|read_count_low_q & ~core_rst_q)
       count_high_q <= ({16{read_count_low_q[0]}} & count_lookup[47:32])
                     | ({16{read_count_low_q[1]}} & count_pass[47:32])
                     | ({16{read_count_low_q[2]}} & count_fail[47:32])
@@ -433,16 +441,16 @@ module urpf_regfile (
 
   // READ DATA
   // Core-domain registers read 0, with SLVERR, while the core is in reset.
-  wire core_open = ~core_rst;
+  wire core_open = ~core_rst_q;
 
-  assign read_error = (read_cmd_q | (|read_count_low_q) | read_count_high_q) & core_rst;
+  assign read_error = (read_cmd_q | (|read_count_low_q) | read_count_high_q) & core_rst_q;
 
   reg [31:0] read_value;
 
   always @(*) begin
     read_value = ({32{read_id_q}} & ID_VALUE)
                | ({32{read_ctrl_q}} & {31'd0, enable_q})
-               | ({32{read_status_q}} & {30'd0, cmd_req_q, core_rst})
+               | ({32{read_status_q}} & {30'd0, cmd_req_q, core_rst_q})
                | ({32{read_irq_status_q}} & {30'd0, irq_status_q})
                | ({32{read_irq_enable_q}} & {30'd0, irq_enable_q})
                | ({32{read_cmd_q & core_open}} & {23'd0, cmd_req_q, 6'd0, cmd_kind_q})
