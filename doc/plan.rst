@@ -128,8 +128,8 @@ the later levels.
    * - *n* + 24
      - verdict output registers load, and the receiver samples them at *n* + 25
 
-The latency is fixed at 25 cycles, against the specification's limit of 38. The plan allowed up to five transport
-registers between floorplan channels. None is built, because every hop between channels is under 200 um and is
+The latency is fixed at 25 cycles, against the specification's limit of 38. Up to five transport
+registers between floorplan channels were allowed for. None is built, because every hop between channels is under 200 um and is
 driven in one cycle at SS. The 13 cycles left are a reserve, to be spent only where placed timing shows a wire that
 cannot be driven in one cycle.
 
@@ -216,12 +216,86 @@ cycles and let the control side see every core reset at one of its edges. The SR
 Size
 ----
 
-To be filled from the first synthesis.
+The first synthesis of the full design at SS gave 15,903 cells, 4,168 of them registers, and 1,868 um2 of standard
+cells, against the estimate of 48,000 cells and 6,000 um2. Nine in-line levels is the largest value allowed and gives the most cells, so it is the value nearest the
+estimate. We record the corrected planned size as about 16,000 cells after synthesis and 18,600 after placement
+with scan, spares and repair (run r04). The sign-off ceiling of the specification stays at 96,000.
 
 Floorplan
 ---------
 
-To be filled from the first placement.
+The core is sized for 52% starting utilization, counted as standard cells (spares and taps included) plus macros
+over the core, as the placer and the sign-off placement figure count it.
+
+.. list-table:: Core area
+   :header-rows: 1
+
+   * - Item
+     - um2
+   * - macros
+     - 22,403
+   * - standard cells after synthesis
+     - 2,322
+   * - scan flops in place of plain flops (4,168 x 0.073)
+     - 304
+   * - spare clusters (2.5% of cell area)
+     - 66
+   * - taps
+     - 455
+   * - total
+     - 25,551
+   * - core at 52%
+     - 49,100
+
+At about 1.4:1 and on the 2.16 um row grid this gives a core of 261.36 x 187.92 um. Macros stand unrotated (R0 or
+MY), because their pins are on one vertical edge on M4, so a macro faces a channel to its west or east, and macros
+share a column only by stacking. Each column faces a vertical logic channel, and the channels follow the pipeline
+from west to east.
+
+.. list-table:: Macro columns
+   :header-rows: 1
+
+   * - Column (west to east)
+     - Macros, north to south
+     - Pins face
+   * - 1
+     - DP
+     - east, channel A
+   * - 2
+     - level 1 (256x128 over 256x32)
+     - west, channel A
+   * - 3
+     - level 2
+     - east, channel B
+   * - 4
+     - level 3
+     - west, channel B
+   * - 5
+     - level 4
+     - east, channel C
+   * - 6
+     - levels 5, 6, 7
+     - west, channel C
+   * - 7
+     - levels 8, 9, leaf banks 0 and 1
+     - east, channel D
+   * - 8
+     - leaf banks 2 and 3, set banks 0 and 1
+     - west, channel D
+
+The columns take 202 um of the width with their 2 um halos. The rest is shared between the channels by the pin
+edges they serve, C and D taking 1.4 times the share of A and B because each carries the 512 data pins of 64x256
+macros on 46.8 um. This gives channels A, B, C and D of 15.5, 15.7, 21.7 and 23.4 um. Columns 6 and 7 stand back to
+back, so a strip of 7.4 um between their halos holds spare clusters, which otherwise could not come within 30 um of
+about 70 um of that seam. Column 7 holds 177.6 um of macros and fills the core's height. The level columns stand at
+the north edge and leave a south band of 60.5 um under columns 2 to 5 and 45.4 um under column 6 for the AXI slave,
+register file, update unit and counters, next to the AXI pins, and the write bus runs from there up each channel.
+The clock and reset pins are at the southwest corner under column 1, which leaves 19.4 um below the DP table.
+The lookup pins cross column 1 on M5 to M7 into channel A, and the verdict pins leave channel D across column 8.
+
+Macros are found by their master and instance name, and every corner is snapped to a grid that rows, sites and the
+M4 and M5 tracks share. The first trial global route used 7.2% of the tracks with no overflow, so no soft
+blockage is placed at the channel mouths.
 
 Clocks
 ------

@@ -1,0 +1,40 @@
+.DEFAULT_GOAL := all
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIGNOFF_CONFIG := signoff/urpf.toml
+PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+
+include flow/flow.mk
+include tb/bench.mk
+include tools/checks.mk
+
+.PHONY: all ci ci-function ci-early ci-equiv ci-reset
+
+all: place
+
+# LANDING CHECKS
+# Function (lock, design, bench, mutants), the flow through placement, the equivalence of the placed
+# netlist, the early sign-off of the placed design, the floorplan rules and the reset simulation.
+CI_STEPS = ci-function place ci-equiv ci-early floorplan-check ci-reset
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+ci-equiv: $(FLOW_WORK)/place.done
+	$(MAKE) --no-print-directory equiv-placed PLACED_DEF=$(PLACED_DEF)
+
+ci-early: $(FLOW_WORK)/place.done
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+ci-reset: $(FLOW_WORK)/place.done
+	$(MAKE) --no-print-directory reset-sim-rtl
+	$(MAKE) --no-print-directory reset-sim-netlist NETLIST=$(PLACED_NETLIST)
