@@ -38,3 +38,10 @@ ci-early: $(FLOW_WORK)/place.done
 ci-reset: $(FLOW_WORK)/place.done
 	$(MAKE) --no-print-directory reset-sim-rtl
 	$(MAKE) --no-print-directory reset-sim-netlist NETLIST=$(PLACED_NETLIST)
+
+# README PICTURE
+# doc/images/layout.png is generated here from the layout and committed.
+.PHONY: picture
+picture: place-image
+	mkdir -p doc/images
+	cp $(FLOW_WORK)/place.png doc/images/layout.png
