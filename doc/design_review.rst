@@ -20,7 +20,7 @@ test or run has not been made yet.
        column needed 252 um for two levels.
      - high
      - One level per column, eight columns (plan, Floorplan).
-     - Floorplan script and its CI check; overflow at the first global route (open).
+     - Floorplan script and its check (make floorplan-check); no overflow at the trial global route of run r04.
    * - R2
      - A 320 ps insertion target was below what 475 um of clock path and two buffer levels allow.
      - medium
@@ -37,52 +37,54 @@ test or run has not been made yet.
      - high
      - A ``clk_core`` spare flop beside the counters, set from their registered event, cleared by the control
        strobe and by the core reset through D.
-     - A1 bench run and A1 four-state reset run (open); A0 counters on isolated events of both phases (bench).
+     - A1 bench run and A1 four-state reset run (open); A0 counters on isolated events of both phases (bench runs
+       corners and updates).
    * - R5
      - The spare clusters named a MUX2, which the kit lacks.
      - low
      - AO22x1 with the cluster's INV.
-     - Spare-cell script (open).
+     - Floorplan check: cluster contents, area share (2.28% in r04) and coverage.
    * - R6
      - A reset of one domain during a node command could hang the handshake or write a wrong node.
      - high
      - Staging in the register file, a request held for the whole command, stop before the next write, update
        error on a core reset, no restart.
-     - Bench runs with each reset at each point of a command.
+     - Bench runs reset_core, reset_ctrl and reset_both.
    * - R7
      - A0 could pass strict and feasible lookups on set 0.
      - medium
      - Set 0 fails strict and feasible in A0.
-     - Bench corner cases with set 0 holding a matching slot in each mode.
+     - Bench run corners (set 0 with a matching slot in each mode).
    * - R8
      - A ready output could accept a transfer after its reset was asserted.
      - medium
      - Synchronous reset inside, ready and valid outputs from the synchronized reset.
-     - Bench runs that assert each reset during a handshake; four-state reset run (open).
+     - Bench reset runs during handshakes; four-state reset simulation (make reset-sim) on the RTL and the placed
+       netlist.
    * - R9
      - 100 ps of slack kept for A1 was less than one trip to a spare cluster.
      - medium
      - 300 ps at SS on the D inputs of ``vrd_pass``, the interrupt and read-data registers, clusters within 10 um.
-     - Timing report of those endpoints and the spare script (open).
+     - Floorplan check (clusters within 1.8 um of those registers in r04); slack report on the routed layout (open).
    * - R10
      - The leaf table, not the node tables, bounds the number of nodes.
      - low
      - Stated in the plan; no leaf write when ``child_vec`` is all ones.
-     - Bench cases that fill the leaf table and run a block past it.
+     - Bench runs corners (full leaf table) and axi (block past the table).
    * - S1
      - A reset that asserted asynchronously into synchronous logic could clear the staging registers an edge before
        the command request, so the core wrote a node from cleared values.
      - high
      - Reset assertion is synchronized as well as release, and the ports follow the same clocked reset.
        The minimum lengths include the synchronizer's cycles.
-     - Bench runs with resets at every cycle of a command; zero-delay simulation cannot show the race itself.
+     - Bench reset runs at every cycle of a command; zero-delay simulation cannot show the race itself.
    * - S2
      - Staging registers could be overwritten while the update unit still read them, and a second start was lost.
      - high
      - Writes to staging registers and ``CMD`` get SLVERR while busy and change nothing.
-     - Bench AXI run with such writes in each phase of a command.
+     - Bench run axi, with such writes in each phase of a command.
    * - S3
      - Columns 6 and 7 stand back to back, so about 70 um of their seam was over 30 um from any cluster site.
      - medium
      - A strip of rows between columns 6 and 7 for spare clusters.
-     - Spare-cell script's coverage check (open).
+     - Floorplan check: every core point within 26.5 um of a cluster in r04.
