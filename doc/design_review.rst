@@ -37,8 +37,8 @@ test or run has not been made yet.
      - high
      - A ``clk_core`` spare flop beside the counters, set from their registered event, cleared by the control
        strobe and by the core reset through D.
-     - A1 bench run and A1 four-state reset run (open); A0 counters on isolated events of both phases (bench runs
-       corners and updates).
+     - A1 bench run and A1 four-state reset run (open); A0 counters on isolated events of both phases (bench run
+       corners).
    * - R5
      - The spare clusters named a MUX2, which the kit lacks.
      - low
