@@ -264,7 +264,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set clusters {}
 proc make_cluster {index x y root} {
   global block db cluster_rows row_height taken clusters scan_enable scan_flops
-  set tie_net [odb::dbNet_create $block "spare_${index}_tie"]
+  set tie_net [odb::dbNet_create $block "spare_${index}_low"]
   set row_y $y
   foreach row $cluster_rows {
     set cx $x
