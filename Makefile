@@ -45,3 +45,10 @@ ci-reset: $(FLOW_WORK)/place.done
 picture: place-image
 	mkdir -p doc/images
 	cp $(FLOW_WORK)/place.png doc/images/layout.png
+
+# SUPPLY FEED POINTS
+# signoff/urpf_bumps.toml is generated here from the floorplan's grid and committed.
+.PHONY: bumps
+bumps: $(FLOW_WORK)/floorplan.done
+	cd $(FLOW_RESULTS) && BUMP_DB=2_floorplan.odb BUMP_TOML=$(PROJECT_DIR)/signoff/urpf_bumps.toml \
+	  $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/bump_sources.tcl > $(FLOW_WORK)/bumps.log 2>&1

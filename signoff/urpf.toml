@@ -1,4 +1,4 @@
-include = "signoff/urpf.limits.toml"
+include = ["signoff/urpf.limits.toml", "signoff/urpf_bumps.toml"]
 design = "design.json"
 
 # The two clocks come from one source with aligned rising edges.
