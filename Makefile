@@ -52,3 +52,20 @@ picture: place-image
 bumps: $(FLOW_WORK)/floorplan.done
 	cd $(FLOW_RESULTS) && BUMP_DB=2_floorplan.odb BUMP_TOML=$(PROJECT_DIR)/signoff/urpf_bumps.toml \
 	  $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/bump_sources.tcl > $(FLOW_WORK)/bumps.log 2>&1
+
+# FINAL LAYOUT CHECKS
+# SLVT share, final utilization and the setup slack kept at SS for the metal-only change.
+FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_SDC ?= $(FLOW_RESULTS)/6_final.sdc
+FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+.PHONY: final-check final-check-selftest
+final-check:
+	FINAL_DB=$(FINAL_DB) FINAL_SDC=$(FINAL_SDC) FINAL_SPEF=$(FINAL_SPEF) \
+	  $(LAYOUT_SCRIPT) $(PROJECT_DIR)/checks/final_check.tcl > $(FLOW_WORK)/final_check.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|FINAL)' $(FLOW_WORK)/final_check.log; exit $$status
+
+final-check-selftest:
+	if FINAL_DB=$(FINAL_DB) FINAL_SDC=$(FINAL_SDC) FINAL_SPEF=$(FINAL_SPEF) FINAL_EDIT=$(PROJECT_DIR)/tests/cases/final_bad.tcl \
+	  $(LAYOUT_SCRIPT) $(PROJECT_DIR)/checks/final_check.tcl > $(FLOW_WORK)/final_check_bad.log 2>&1; then \
+	  echo "final check passed a bad layout"; exit 1; fi
+	grep -E '^FAIL (SLVT|read-data)' $(FLOW_WORK)/final_check_bad.log
