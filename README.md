@@ -33,12 +33,14 @@ Figures come from commit 2fe620e (run r04, detailed placement with ideal clocks)
 
 ## Status
 
-Closed: the specification, RTL, reference model and testbench; lock, design and bench pass in sign-off; the flow
-through detailed placement with placed timing met at SS; equivalence of the placed netlist with the RTL; the early
-sign-off of the placed design in both modes; the floorplan, scan shift and reset checks.
+Closed: the specification, RTL, reference model and testbench; lock, design, bench, coverage (99.8% of lines,
+99.0% of branches) and mutants (30 of 30, and 19 of 20 in control logic) pass in sign-off; the flow through
+detailed placement with placed timing met at SS; on the placed design, sign-off's size, structure, equivalence,
+RTL match, crossings and gate-level simulation pass, and so does its early run in both modes; the floorplan, scan
+shift and reset checks pass.
 
-Open: mutants (24 of 30 caught, 26 needed; the bench is being improved), the clock tree, routing, GDS and the whole
-sign-off run, power and IR drop, RTL freeze, and the A1 metal change. The design is not signed off.
+Open: the clock tree, routing, GDS and the whole sign-off run, power and IR drop, RTL freeze, and the A1 metal
+change. The design is not signed off.
 
 ## Building
 
