@@ -42,6 +42,10 @@ set_input_delay {*}$core_edge -max 450 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_edge -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+# Each scan output is its chain's end gated by scan_en. scan_en holds 0 in this mode
+# and changes only between modes, so no functional edge runs from it to scan_out. The
+# 70 ps left between the two port budgets is less than the derate on the clock tree.
+set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 
 # CLK_CORE: RESET
 # The reset pin is asynchronous and only reaches its synchronizer, so it is

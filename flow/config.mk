@@ -31,6 +31,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_vias.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
@@ -48,3 +49,7 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_placed.tcl
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_MAX = 600
+
+# CLOCK TREE AND ROUTING
+include $(FLOW_DIR)/config_cts.mk
+include $(FLOW_DIR)/config_route.mk

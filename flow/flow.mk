@@ -12,7 +12,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(P
 # The platform sets its own list, so the flow's list is given on make's command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: synth floorplan place place-image flow-clean
+.PHONY: synth floorplan place cts grt route finish gds layout-image flow-clean place-image
 
 # SYNTHESIS
 synth: $(FLOW_WORK)/synth.done
@@ -28,7 +28,7 @@ $(FLOW_WORK)/synth.done: $(addprefix $(PROJECT_DIR)/,$(RTL_FILES)) $(PROJECT_DIR
 # Starting utilization counts cells, spares, taps and macros over the core.
 CORE_UTILIZATION_TARGET ?= 52
 CORE_ASPECT ?= 1.4
-FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk core_size.tcl scan_swap.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl)
+FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk core_size.tcl scan_swap.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl pdn_vias.tcl)
 floorplan: $(FLOW_WORK)/floorplan.done
 $(FLOW_WORK)/floorplan.done: $(FLOW_WORK)/synth.done $(FLOORPLAN_SCRIPTS)
 	cd $(FLOW_RESULTS) && CORE_UTILIZATION_TARGET=$(CORE_UTILIZATION_TARGET) CORE_ASPECT=$(CORE_ASPECT) \
@@ -45,8 +45,92 @@ $(FLOW_WORK)/place.done: $(FLOW_WORK)/floorplan.done $(PLACE_SCRIPTS)
 	cd $(FLOW_RESULTS) && $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/report_place.tcl > $(FLOW_WORK)/place_report.txt 2>&1
 	touch $@
 
+# STAGE REPORT
+# $(1) database, $(2) its constraints, $(3) parasitics, $(4) report name
+define stage_report
+	cd $(FLOW_RESULTS) && REPORT_STAGE=$(1) REPORT_SDC=$(2) REPORT_PARASITICS=$(3) \
+	  $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/report_stage.tcl > $(FLOW_WORK)/$(4)_report.txt 2>&1
+	grep -h '^cells\|^cell area\|^util\|^SLVT\|WNS\|^A1' $(FLOW_WORK)/$(4)_report.txt
+endef
+
+# CLOCK TREE
+CTS_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config_cts.mk cts_repair.tcl)
+cts: $(FLOW_WORK)/cts.done
+$(FLOW_WORK)/cts.done: $(FLOW_WORK)/place.done $(CTS_SCRIPTS) $(FLOW_SDC)
+	$(LAYOUT_FLOW) do-cts
+	$(call stage_report,4_cts,4_cts.sdc,placement,cts)
+	touch $@
+
+# GLOBAL ROUTE
+ROUTE_SETTINGS = $(PROJECT_DIR)/flow/config_route.mk
+grt: $(FLOW_WORK)/grt.done
+$(FLOW_WORK)/grt.done: $(FLOW_WORK)/cts.done $(ROUTE_SETTINGS)
+	$(LAYOUT_FLOW) do-5_1_grt
+	$(call stage_report,5_1_grt,5_1_grt.sdc,global_routing,grt)
+	touch $@
+
+# DETAILED ROUTE AND FILL
+ROUTE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,route_fill.tcl)
+route: $(FLOW_WORK)/route.done
+$(FLOW_WORK)/route.done: $(FLOW_WORK)/grt.done $(ROUTE_SCRIPTS)
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# FINAL DATABASE, DEF AND PARASITICS
+FINISH_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,final_layers.tcl)
+finish: $(FLOW_WORK)/finish.done
+$(FLOW_WORK)/finish.done: $(FLOW_WORK)/route.done $(FINISH_SCRIPTS)
+	$(LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call stage_report,6_final,6_final.sdc,extracted,final)
+	touch $@
+
+# GDS
+gds: $(FLOW_WORK)/gds.done
+$(FLOW_WORK)/gds.done: $(FLOW_WORK)/finish.done
+	$(LAYOUT_FLOW) do-gds
+	touch $@
+
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# CLOCK TREE CHECK
+# Insertion, skew, port-register spread and clock slew at each corner and mode,
+# on the tree's database by default; CLOCK_TREE_STAGE=grt, route or finish for later ones.
+# The broken tree of the tests has unrouted buffers, so it is timed on placement estimates.
+CLOCK_TREE_STAGE ?= cts
+CLOCK_TREE_DB = $(FLOW_RESULTS)/$(CLOCK_TREE_DB_$(CLOCK_TREE_STAGE))
+CLOCK_TREE_DB_cts = 4_cts.odb
+CLOCK_TREE_DB_grt = 5_1_grt.odb
+CLOCK_TREE_DB_route = 5_route.odb
+CLOCK_TREE_DB_finish = 6_final.odb
+CLOCK_TREE_PARASITICS_cts = placement
+CLOCK_TREE_PARASITICS_grt = global_routing
+CLOCK_TREE_PARASITICS_route = extracted
+CLOCK_TREE_PARASITICS_finish = extracted
+CLOCK_TREE_OUT = $(FLOW_WORK)/clock_tree
+CLOCK_TREE_RUN = cd $(PROJECT_DIR) && CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_OUT=$(CLOCK_TREE_OUT) FLOW_HOME=$(FLOW_HOME)
+
+# $(1) mode, $(2) corner, $(3) log, $(4) parasitics, $(5) edit script
+define clock_tree_run
+	$(CLOCK_TREE_RUN) CLOCK_TREE_MODE=$(1) CLOCK_TREE_CORNER=$(2) CLOCK_TREE_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+	  CLOCK_TREE_PARASITICS=$(4) CLOCK_TREE_EDIT=$(5) $(LAYOUT_SCRIPT) $(PROJECT_DIR)/checks/clock_tree.tcl > $(3) 2>&1
+endef
+
+.PHONY: clock-tree-check
+clock-tree-check: $(FLOW_WORK)/$(CLOCK_TREE_STAGE).done
+	mkdir -p $(CLOCK_TREE_OUT)
+	@failed=0; \
+	for mode in func shift; do for corner in SS FF TT; do \
+	  log=$(CLOCK_TREE_OUT)/$(CLOCK_TREE_STAGE)_$${mode}_$${corner}.log; \
+	  $(call clock_tree_run,$$mode,$$corner,$$log,$(CLOCK_TREE_PARASITICS_$(CLOCK_TREE_STAGE)),) || failed=1; \
+	  grep -h '^ok\|^FAIL\|^ \|^CLOCK TREE' $$log || { echo "no result in $$log"; failed=1; }; \
+	  grep -q '^CLOCK TREE PASS' $$log || failed=1; \
+	done; done; \
+	if [ $$failed = 0 ]; then echo "clock-tree-check: pass"; else echo "clock-tree-check: FAIL"; exit 1; fi
+	@log=$(CLOCK_TREE_OUT)/$(CLOCK_TREE_STAGE)_bad.log; \
+	if $(call clock_tree_run,func,TT,$$log,placement,$(PROJECT_DIR)/tests/cases/clock_tree_bad.tcl); then \
+	  echo "clock tree check passed a broken tree, see $$log"; exit 1; fi; \
+	grep -h '^FAIL' $$log; echo "clock-tree-check: the broken tree failed, as expected"
 
 # FLOORPLAN CHECK
 # The placed design must pass, and the broken case kept with the tests must fail.
@@ -64,3 +148,7 @@ floorplan-check: $(FLOW_WORK)/place.done
 place-image: $(FLOW_WORK)/place.done
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_RESULTS)/3_place.def IMAGE_FILE=$(FLOW_WORK)/place.png \
 	  openroad -no_init -exit $(PROJECT_DIR)/flow/save_image.tcl > $(FLOW_WORK)/place_image.log 2>&1
+
+layout-image: $(FLOW_WORK)/finish.done
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/layout.png \
+	  openroad -no_init -exit $(PROJECT_DIR)/flow/save_image.tcl > $(FLOW_WORK)/layout_image.log 2>&1

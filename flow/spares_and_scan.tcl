@@ -493,12 +493,22 @@ foreach domain [lsort [dict keys $domains]] {
     $out_port connect $out_net
     drop_unread_drivers $old_net
     set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_enable
-    [$gate findITerm Y] connect $out_net
+    [$gate findITerm Y] connect $gated_net
     set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
     $gate setLocation [$pin_box xMin] [expr {[$core yMax] - [dbu 1.0]}]
     $gate setPlacementStatus PLACED
+
+    # Every switching output leaves through a buffer of its own, as the flow gives the other ports.
+    # The repair steps would take out a buffer put in by hand, so it is kept.
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation [$pin_box xMin] [expr {[$core yMax] - [dbu 1.0]}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
 
     set first [lindex $order 0 2]
     set last [lindex $order end 2]

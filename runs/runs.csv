@@ -3,3 +3,7 @@ r01,first landing,macro placement (failed),,,,,,,,2322,,,r01_column_seven.rst
 r02,first landing,detailed placement,-204.3,-5783.5,-58.7,-422.3,1.5,not run,not routed,3063,51.9,6.6,r02_scan_enable.rst
 r03,first landing,detailed placement,42.0,0.0,125.9,0.0,1.5,not run,not routed,3090,51.9,5.6,r02_scan_enable.rst
 r04,first landing,detailed placement,76.8,0.0,88.4,0.0,1.5,0,not routed,3099,51.9,6.7,r04_placed.rst
+r05,101f01c,clock tree (stock builder; SRAM pins hung by hand),-191.8,-2563.9,not measured,not measured,5.0,not run,not routed,not measured,52.2,not measured,r05_clock_tree.rst
+r06,101f01c,clock tree (SRAMs as sinks; clk_ctrl balanced; scan_out false path),26.4,0.0,69.9,0.0,6.9,not run,not routed,3151,52.0,7.3,r06_scan_out_path.rst
+r07,101f01c,final DEF and GDS (first route),27.7,0.0,162.5,0.0,-16.3,0,200 before the via fix; 0 after,3177,52.1,5.7,r07_first_route.rst
+r08,101f01c,final DEF and GDS,76.0,0.0,165.4,0.0,6.9,0,0,3193,52.1,6.7,r08_routed.rst

@@ -1,0 +1,18 @@
+# CLOCK TREE
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# REPAIR AFTER THE TREE
+# The stock repair would time the port budgets against ideal clocks, so it is
+# skipped and done in the hook once the constraints have been read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# TREE CELLS
+# SLVT buffers keep the insertion, and with it the derate on the port
+# budgets, as low as the reach from the southwest corner allows.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+
+# The trunk from the southwest corner to the die centre is cut into pieces of
+# at most 60 um, which keeps its slew at typical under sign-off's 60 ps.
+export CTS_BUF_DISTANCE = 60
