@@ -7,7 +7,7 @@ include flow/flow.mk
 include tb/bench.mk
 include tools/checks.mk
 
-.PHONY: all ci ci-function ci-early ci-equiv ci-reset
+.PHONY: all ci ci-function ci-early ci-equiv ci-reset signoff signoff-run signoff-own
 
 all: place
 
@@ -69,3 +69,32 @@ final-check-selftest:
 	  $(LAYOUT_SCRIPT) $(PROJECT_DIR)/checks/final_check.tcl > $(FLOW_WORK)/final_check_bad.log 2>&1; then \
 	  echo "final check passed a bad layout"; exit 1; fi
 	grep -E '^FAIL (SLVT|read-data)' $(FLOW_WORK)/final_check_bad.log
+
+# SIGN-OFF
+# The whole flow from a clean build folder to GDS, the sign-off command, and the project's own checks of
+# what it does not measure. Every step runs; the target fails if any failed.
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+SIGNOFF_OWN = reset-sim-rtl reset-sim-final reset-selftest scan-shift-final scan-selftest equiv-selftest \
+	floorplan-check clock-tree-final final-check final-check-selftest
+
+signoff:
+	rm -rf $(FLOW_WORK) $(CHECKS_DIR)
+	$(MAKE) --no-print-directory gds
+	@failed=0; \
+	for step in signoff-run $(SIGNOFF_OWN); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \
+	done; \
+	echo "signoff: $$failed steps failed"; test $$failed -eq 0
+
+signoff-run: $(FLOW_WORK)/gds.done
+	signoff run $(SIGNOFF_CONFIG)
+
+reset-sim-final: $(FLOW_WORK)/gds.done
+	$(MAKE) --no-print-directory reset-sim-netlist NETLIST=$(FINAL_NETLIST)
+
+scan-shift-final: $(FLOW_WORK)/gds.done
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST)
+
+clock-tree-final: $(FLOW_WORK)/gds.done
+	$(MAKE) --no-print-directory clock-tree-check CLOCK_TREE_STAGE=finish

@@ -300,33 +300,45 @@ blockage is placed at the channel mouths.
 Clocks
 ------
 
-Both clocks enter at the southwest corner, and the farthest sinks are about 475 um away. A trunk on M6 and M7 with
-non-default rules runs from the corner to the die centre, then an H-tree reaches taps in each channel and in the
-south band, and the tree builder makes only the leaf trees below the taps. Insertion is measured at SS with the 5%
-late derate, to every flip-flop, clock gate and macro clock pin.
+Both clocks enter at the southwest corner, and the farthest sinks are about 475 um away. The tree runs as a trunk
+on M6 and M7 under a non-default rule from the corner to the die centre, then four levels spread to taps in the
+channels and in the south band, with one leaf level below each tap. The tree builder makes all of it, with its
+buffers cut at most every 60 um and taken from the SLVT buffers, because with RVT cells the insertion rose from 205
+to 300 ps. The SRAM clock pins are ordinary sinks of the builder, which balances them with the flip-flops. Hanging
+them on the register tree by hand left them 56 to 77 um from the nearest leaf and gave 104 ps of clock slew
+(run r05). ``clk_ctrl`` reaches only the south band, so five buffers at its port delay it until the mean flip-flop
+arrivals of the two clocks agree, and paths between them see no more skew than the core's own. Clock gates are
+used only for register groups that change rarely (command staging, register file, counter high words), which lie
+in the south band near the root, so no gate adds a level on the way to the farthest sinks.
 
-.. list-table:: Insertion budget at SS
+Insertion is measured at SS with the 5% late derate to every flip-flop, clock gate and macro clock pin.
+
+.. list-table:: Insertion of clk_core through its deepest branch at SS (run r08)
    :header-rows: 1
 
    * - Segment
-     - ps
-   * - port to trunk driver, trunk and H-tree (about 0.4 ps/um over 475 um)
+     - Budget (ps)
+     - Measured (ps)
+   * - port, trunk and distribution to the taps
      - 190
+     - 169
    * - tap buffer
      - 50
-   * - leaf level
+     - 26
+   * - leaf buffer and wire
      - 55
+     - 33
    * - 5% late derate and margin
      - 55
-   * - limit
+     - included above
+   * - total
      - 350
+     - 228
 
 The skew target is 60 ps against the specification's 80 ps. Registers on port paths are held within 35 ps of their
-clock's mean arrival, below sign-off's 50 ps at 1 GHz, so that the lookup registers at *t* and the verdict registers
-at *t* + 60 ps cannot both pass. Both clocks share the trunk and are balanced to one insertion, so paths between
-them see no more skew than the core's own. Clock gates are used only for register groups that change rarely
-(command staging, register file, counter high words), which lie in the south band near the root, so no gate adds a
-level on the way to the farthest sinks.
+clock's mean arrival, below sign-off's bar at 1 GHz, so that the lookup registers at *t* and the verdict
+registers at *t* + 60 ps cannot both pass. The routed layout of run r08 has 240 ps of insertion on both clocks,
+18 ps of skew over both, port registers within 6 ps of the mean, and at most 41 ps of clock slew at TT.
 
 Power grid
 ----------
