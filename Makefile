@@ -42,9 +42,10 @@ ci-reset: $(FLOW_WORK)/place.done
 # README PICTURE
 # doc/images/layout.png is generated here from the layout and committed.
 .PHONY: picture
-picture: place-image
+picture: $(FLOW_WORK)/finish.done
 	mkdir -p doc/images
-	cp $(FLOW_WORK)/place.png doc/images/layout.png
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(PROJECT_DIR)/doc/images/layout.png \
+	  IMAGE_RESOLUTION=0.5 openroad -no_init -exit $(PROJECT_DIR)/flow/save_image.tcl > $(FLOW_WORK)/picture.log 2>&1
 
 # SUPPLY FEED POINTS
 # signoff/urpf_bumps.toml is generated here from the floorplan's grid and committed.

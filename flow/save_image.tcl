@@ -8,4 +8,9 @@ foreach master {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32 fakeram7_64x256
 }
 read_def $env(IMAGE_DEF)
 
-save_image -resolution 0.25 $env(IMAGE_FILE)
+# Microns per pixel
+set resolution 0.25
+if {[info exists env(IMAGE_RESOLUTION)]} {
+  set resolution $env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $env(IMAGE_FILE)
