@@ -7,3 +7,4 @@ r05,101f01c,clock tree (stock builder; SRAM pins hung by hand),-191.8,-2563.9,no
 r06,101f01c,clock tree (SRAMs as sinks; clk_ctrl balanced; scan_out false path),26.4,0.0,69.9,0.0,6.9,not run,not routed,3151,52.0,7.3,r06_scan_out_path.rst
 r07,101f01c,final DEF and GDS (first route),27.7,0.0,162.5,0.0,-16.3,0,200 before the via fix; 0 after,3177,52.1,5.7,r07_first_route.rst
 r08,101f01c,final DEF and GDS,76.0,0.0,165.4,0.0,6.9,0,0,3193,52.1,6.7,r08_routed.rst
+r09,7025afb,whole sign-off run,79.7,0.0,165.4,0.0,6.9,0,0,3193,52.1,6.7,r09_first_signoff.rst
