@@ -12,7 +12,7 @@ include tools/checks.mk
 all: place
 
 # LANDING CHECKS
-# Function (lock, design, bench, mutants), the flow through placement, the equivalence of the placed
+# Function (lock, design, bench, coverage, mutants), the flow through placement, the equivalence of the placed
 # netlist, the early sign-off of the placed design, the floorplan rules and the reset simulation.
 CI_STEPS = ci-function place ci-equiv ci-early floorplan-check ci-reset
 
@@ -27,7 +27,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 ci-equiv: $(FLOW_WORK)/place.done
 	$(MAKE) --no-print-directory equiv-placed PLACED_DEF=$(PLACED_DEF)

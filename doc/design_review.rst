@@ -20,17 +20,17 @@ test or run has not been made yet.
        column needed 252 um for two levels.
      - high
      - One level per column, eight columns (plan, Floorplan).
-     - Floorplan script and its check (make floorplan-check); no overflow at the trial global route of run r04.
+     - Floorplan script and its check (make floorplan-check); no global-route overflow in runs r04 and r08.
    * - R2
      - A 320 ps insertion target was below what 475 um of clock path and two buffer levels allow.
      - medium
      - A budget per segment, one leaf level below each tap, clock gates only near the root, limit 350 ps.
-     - Insertion and skew script at SS with the derate (open).
+     - Clock-tree check (make clock-tree-check) at SS, FF and TT in both modes: 240 ps in run r08.
    * - R3
      - Port registers 60 ps apart met the skew target but failed sign-off's port-register bar.
      - medium
      - Registers on port paths within 35 ps of their clock's mean arrival.
-     - Sign-off's clocks check and the skew script (open).
+     - Sign-off's clocks check and the clock-tree check: port registers within 6 ps of the mean in run r08.
    * - R4
      - The A1 sticky bit lost half of isolated events across the clock crossing, had no reset and needed a 250 um
        path through spares.
@@ -65,7 +65,8 @@ test or run has not been made yet.
      - 100 ps of slack kept for A1 was less than one trip to a spare cluster.
      - medium
      - 300 ps at SS on the D inputs of ``vrd_pass``, the interrupt and read-data registers, clusters within 10 um.
-     - Floorplan check (clusters within 1.8 um of those registers in r04); slack report on the routed layout (open).
+     - Floorplan check (clusters within 1.8 um of those registers) and final check on the routed layout
+       (at least 517 ps in run r08).
    * - R10
      - The leaf table, not the node tables, bounds the number of nodes.
      - low

@@ -6,7 +6,8 @@ Ejea-uRPF is the unicast reverse-path-forwarding check engine of the line-card c
 multibit trie held in 20 single-port SRAM macros and returns a pass or fail verdict a fixed 25 cycles later. One
 lookup per cycle is 1,000 M lookups/s, which covers the 595 Mpps of a 400 Gb/s group of minimum-size packets.
 Software programs the tables over AXI4-Lite through an update unit that takes one lookup slot for each SRAM
-write. The block is hardened flat in ASAP7 as one level, ``urpf``. The ports, registers and every outcome that
+write. The block is hardened flat in ASAP7 as one level, ``urpf``. The RTL is frozen at commit a85dd22; a change after
+it needs a reason from a report, a review or a failing test. The ports, registers and every outcome that
 can be seen outside are specified in *Ejea-uRPF interface*.
 
 Lookup

@@ -5,42 +5,46 @@ Ejea-uRPF is the unicast reverse-path-forwarding check engine of a service-provi
 in 20 single-port SRAM macros, and returns a pass or fail verdict 25 cycles later. Software programs the tables,
 reads the counters and takes the interrupt over AXI4-Lite at 500 MHz. The block is hardened flat in ASAP7.
 
-![Placed layout](doc/images/layout.png)
+![Routed layout](doc/images/layout.png)
 
-The picture is the placed design of run r04 (make picture).
+The picture is the routed layout of run r08 (make picture).
 
 ## Targets and results
 
-Figures come from commit 2fe620e (run r04, detailed placement with ideal clocks) unless the row says otherwise.
-"Not yet" marks a target whose stage has not been run.
+Figures come from the routed layout of run r08 and the whole sign-off run r09, both on commit 7025afb.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Lookup rate | 1,000 M/s | 1,000 M/s | bench, workload run |
 | Latency, request to verdict | at most 38 cycles | 25 cycles | bench, every run |
-| clk_core setup at SS, placed | 0 ps slack | +76.8 ps | r04 |
-| clk_ctrl setup at SS, placed | 0 ps slack | +88.4 ps | r04 |
-| Hold at FF, routed | 0 ps slack | not yet | |
-| Clock insertion | at most 350 ps | not yet | |
-| Clock skew | at most 80 ps | not yet | |
-| SLVT share | at most 32% of cells | 6.7% | r04 |
-| Starting utilization | 52% | 51.9% | r04 |
-| Aspect ratio | about 1.4:1 | 261.36 x 187.92 um, 1.39:1 | r04 |
-| Scan chains | at most 600 flops | 16 chains, at most 270 | r04 |
-| Spare cells | at least 2% of cell area, 30 um cover | 2.28%, 26.5 um | r04 |
-| Static IR drop | at most 3% per rail | not yet | |
-| Cells | about 48,000 (estimate) | 15,903 synthesized, 18,581 placed | r04 |
+| Setup at SS, both modes | 0 ps slack | +79.7 ps | sign-off r09 |
+| Hold at FF and SS, both modes | 0 ps slack | +6.9 ps | sign-off r09 |
+| Clock insertion at SS with derate | at most 350 ps | 240 ps on both clocks | clock-tree check r08 |
+| Clock skew | at most 80 ps | 18 ps over both clocks | clock-tree check r08 |
+| Port registers from mean arrival | within 35 ps (plan) | 6 ps | clock-tree check r08 |
+| Clock slew at TT | at most 60 ps | 41 ps | clock-tree check r08 |
+| SLVT share | at most 32% of cells | 6.7% | final check r08 |
+| Utilization | 52% at the start | 51.9% placed, 52.1% routed | floorplan and final checks r08 |
+| Aspect ratio | about 1.4:1 | 261.36 x 187.92 um core, 1.39:1 | floorplan check r08 |
+| Signal layers | M2 to M7 | M2 to M7 | sign-off routing r09 |
+| Scan chains | at most 600 flops | 16 chains, at most 270 | scan shift simulation r08 |
+| Spare cells | at least 2% of cell area, 30 um cover | 2.28%, 26.5 um | floorplan check r08 |
+| Setup kept for A1 | at least 300 ps | 517 ps (read data), 687 ps (vrd_pass) | final check r08 |
+| Static IR drop per rail | at most 3% | 49.9% VDD, 76.2% VSS, **not met** | sign-off r09 |
+| Cells | about 48,000 (estimate) | 15,903 synthesized, 19,419 routed | r08 |
 
 ## Status
 
-Closed: the specification, RTL, reference model and testbench; lock, design, bench, coverage (99.8% of lines,
-99.0% of branches) and mutants (30 of 30, and 19 of 20 in control logic) pass in sign-off; the flow through
-detailed placement with placed timing met at SS; on the placed design, sign-off's size, structure, equivalence,
-RTL match, crossings and gate-level simulation pass, and so does its early run in both modes; the floorplan, scan
-shift and reset checks pass.
+The design is not signed off. The whole sign-off run r09 passes every check but two: the static IR drop, which
+the upper power grid and the bump feeds cannot meet yet, and the run record, which is written once the layout is
+final. Both stand in signoff/pending.
 
-Open: the clock tree, routing, GDS and the whole sign-off run, power and IR drop, RTL freeze, and the A1 metal
-change. The design is not signed off.
+Closed: the specification, RTL (frozen at commit a85dd22), reference model and testbench; function (bench,
+coverage of 99.8% of lines and 99.0% of branches, 30 of 30 mutants, gate-level simulation), logic, timing in both
+modes at three corners, placement, routing, DRC and LVS in sign-off; the project's floorplan, clock-tree, scan
+shift, reset and final checks.
+
+Open: IR drop; the hand-off views; the A1 metal change.
 
 ## Building
 
@@ -51,11 +55,12 @@ lists with their versions.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, the project's test command: function in sign-off (lock, design, bench, mutants), the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the reset simulation |
-| `make synth`, `make floorplan`, `make place` | The flow by stage, under `build/flow` |
+| `make ci` | The landing checks, the project's test command: function in sign-off (lock, design, bench, mutants), the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the reset simulation, in about eight minutes |
 | `make bench` | Every bench run in Verilator, in the four-state simulator, and from a random start state |
 | `make equiv-synth`, `make equiv-placed` | Equivalence of a netlist with the RTL |
-| `make floorplan-check`, `make reset-sim`, `make scan-shift` | The project's own checks, each with a self-test that must fail |
+| `make synth` ... `make gds` | The flow by stage, under `build/flow`, each stage restarting from the one that changed |
+| `make signoff` | A clean rebuild to GDS, the whole sign-off run and the project's own checks |
+| `make floorplan-check`, `make clock-tree-check`, `make final-check`, `make reset-sim`, `make scan-shift` | The project's own checks of what sign-off does not measure, each with a bad case that must fail |
 
 `build/` may be a link to a cache folder; a clean clone makes a plain one.
 
