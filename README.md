@@ -55,7 +55,7 @@ lists with their versions.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, the project's test command: function in sign-off (lock, design, bench, mutants), the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the reset simulation, in about eight minutes |
+| `make ci` | The landing checks, the project's test command: function in sign-off (lock, design, bench, coverage, mutants), the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the reset simulation, in about eight minutes |
 | `make bench` | Every bench run in Verilator, in the four-state simulator, and from a random start state |
 | `make equiv-synth`, `make equiv-placed` | Equivalence of a netlist with the RTL |
 | `make synth` ... `make gds` | The flow by stage, under `build/flow`, each stage restarting from the one that changed |
