@@ -4,6 +4,7 @@ SIGNOFF_CONFIG := signoff/urpf.toml
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
 include flow/flow.mk
+include flow/views.mk
 include tb/bench.mk
 include tools/checks.mk
 
@@ -76,7 +77,7 @@ final-check-selftest:
 # what it does not measure. Every step runs; the target fails if any failed.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 SIGNOFF_OWN = reset-sim-rtl reset-sim-final reset-selftest scan-shift-final scan-selftest equiv-selftest \
-	floorplan-check clock-tree-final final-check final-check-selftest
+	floorplan-check clock-tree-final final-check final-check-selftest views views-selftest
 
 signoff:
 	rm -rf $(FLOW_WORK) $(CHECKS_DIR)

@@ -1,0 +1,112 @@
+Ejea-uRPF integration notes
+===========================
+
+Ejea-uRPF is delivered as one hard block, ``urpf``, for each 400 Gb/s port group. These notes give what chip
+integration needs beyond the port list of *Ejea-uRPF interface*.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the routed layout under ``build/views`` and checks them: the LEF
+reads back with every port, each Liberty file has every port and an arc from ``clk_core`` to ``vrd_valid``, and the
+fast model's clock-to-output is below the slow one's. The abstract blocks M1 to M7 and gives VDD and VSS as pins on
+the M8 and M9 straps, where the chip's grid joins them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - GDS
+     - the layout, with the kit's cells and the SRAM macros as references
+   * - LEF
+     - the abstract for the chip's floorplan and router
+   * - Liberty, one file for each corner
+     - the timing model at SS, TT and FF, each written in a session of its own
+   * - Verilog netlist
+     - gate-level simulation and equivalence at the chip level
+   * - SPEF
+     - the block's own parasitics for flat timing, one file for every corner because the kit has one set of
+       extraction rules
+   * - SDC, one file for each mode
+     - the constraints that the block was closed to
+
+Pins and placement
+------------------
+
+The block is a rectangle of about 1.4:1. Signals use M2 to M7, and the block leaves M8 and M9 to the chip's grid,
+which joins the block's M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - ``lkup_*``
+   * - east
+     - ``vrd_*``
+   * - south
+     - ``s_axi_*`` and ``irq``; ``clk_core``, ``clk_ctrl``, ``rst_core_n`` and ``rst_ctrl_n`` at the west end
+   * - north
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+
+Clocks and resets
+-----------------
+
+``clk_core`` (1.0 GHz) and ``clk_ctrl`` (500 MHz) must come from one source with aligned rising edges, because
+every path between them is timed as synchronous. Both enter at the southwest corner, where the chip's clock spine
+passes. The block's insertion delay is balanced against the parser and forwarding pipeline, so the chip's tree must
+allow for the block's measured insertion (see the README) and for the limit of 350 ps. Both clocks must run while
+either reset is asserted. ``rst_core_n`` must be held low for at least 8 ``clk_core`` cycles and ``rst_ctrl_n`` for
+at least 4 ``clk_ctrl`` cycles. The reset pins are asynchronous and are synchronized inside.
+
+Port timing
+-----------
+
+The budgets below count from the mean clock arrival at the block's port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``lkup_*`` in, ``lkup_ready`` out
+     - ``clk_core``
+     - 400 ps
+   * - ``vrd_*`` out
+     - ``clk_core``
+     - 450 ps
+   * - ``s_axi_*`` in and out
+     - ``clk_ctrl``
+     - 900 ps
+   * - ``irq`` out
+     - ``clk_ctrl``
+     - 1,000 ps
+   * - ``scan_*`` in functional mode
+     - ``clk_core``
+     - 450 ps
+
+Every input is assumed driven by a BUFx4 and every output loaded with 10 fF. The timing models keep arcs from
+``scan_en`` to ``scan_out``, which the block's SDC declares false in functional mode (``scan_out`` is its chain's
+end gated by ``scan_en``, which is static there), so the chip's constraints need the same false path. The reset pins
+appear in the models as setup checks against their own clock, from the bound that the block's SDC puts on them. In scan shift both clocks run at
+100 MHz and every port has 3 ns.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 0.63 V at SS. Its grid runs from M1 and M2 follow-pins through
+straps on M5, M6 and M7 to straps on M8 and M9. For sign-off we assume that the chip's bumps over the block form a
+staggered array of 100 um pitch for each net, VDD at (25 + 100i, 25 + 100j) um from the block's origin and VSS
+half a pitch away, and that each bump feeds the nearest M9 strap of its net. The static drop inside the block, from
+those points to the cells and macros, must stay within 3% of the supply. A chip grid that feeds the block otherwise,
+or whose own drop to the bumps is not small, must share the 3% between the levels, since the drops add.
+
+Test
+----
+
+There are 16 scan chains of at most 600 flops, each in one clock domain: 11 on ``clk_core`` and 5 on ``clk_ctrl``.
+Each chain inverts (the kit's scan flop has only QN). ``scan_out`` reads 0 while ``scan_en`` is low. Clock gates
+open while ``scan_en`` is high.
