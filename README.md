@@ -44,7 +44,10 @@ coverage of 99.8% of lines and 99.0% of branches, 30 of 30 mutants, gate-level s
 modes at three corners, placement, routing, DRC and LVS in sign-off; the project's floorplan, clock-tree, scan
 shift, reset and final checks.
 
-Open: IR drop; the hand-off views; the A1 metal change.
+Open: IR drop and the A1 metal change.
+
+The block is hardened as one flat level, so sign-off times it whole and the project has no script of its own for
+flat timing across a hierarchy.
 
 ## Building
 
