@@ -6,7 +6,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # skipped and done in the hook once the constraints have been read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-export HOLD_SLACK_MARGIN = 10
+# Global route's estimate of the scan input wires runs up to 20 ps slow against
+# extraction, so a repair to 10 ps left scan_in to spare-flop paths short of
+# hold after detailed route.
+export HOLD_SLACK_MARGIN = 20
 
 # TREE CELLS
 # SLVT buffers keep the insertion, and with it the derate on the port
