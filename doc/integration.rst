@@ -98,11 +98,19 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, at 0.63 V at SS. Its grid runs from M1 and M2 follow-pins through
-straps on M5, M6 and M7 to straps on M8 and M9. For sign-off we assume that the chip's bumps over the block form a
-staggered array of 100 um pitch for each net, VDD at (25 + 100i, 25 + 100j) um from the block's origin and VSS
-half a pitch away, and that each bump feeds the nearest M9 strap of its net. The static drop inside the block, from
-those points to the cells and macros, must stay within 3% of the supply. A chip grid that feeds the block otherwise,
-or whose own drop to the bumps is not small, must share the 3% between the levels, since the drops add.
+straps on M5, M6 and M7 to M8 and M9, which are filled with 0.48 um straps 0.04 um apart, VDD and VSS in turn. The
+M9 straps are the block's supply pins, and the block leaves no room on M8 or M9 for other wires.
+
+For sign-off we assume that the chip's bumps over the block form a staggered array of 100 um pitch for each net,
+VDD at (25 + 100i, 25 + 100j) um from the block's origin and VSS half a pitch away. Each bump whose centre lies over
+the block lands on a pad of 30 um square centred on it, and the pad joins every M9 strap of its net under it. The
+two nets' bumps together stand 70.7 um apart, and a bump at that spacing is about 35 um across, so a 30 um square
+(about the area of a 35 um round pad) is what each bump lands on. The chip must give each bump at least that
+footprint on the block's M9. The footprint matters: with 16 um pads the VSS drop reads 3.5% and fails.
+
+The static drop inside the block, from the pads to the cells and macros, must stay within 3% of the supply, and
+reads 1.05% on VDD and 2.74% on VSS. A chip grid that feeds the block otherwise, or whose own drop to the bumps is not
+small, must share the 3% between the levels, since the drops add.
 
 Test
 ----

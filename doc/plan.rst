@@ -344,11 +344,72 @@ registers at *t* + 60 ps cannot both pass. The routed layout of run r08 has 240 
 Power grid
 ----------
 
-M1 and M2 carry follow-pins, M5 and M6 straps with a macro grid over each SRAM's M4 supply pins, then M7 straps,
-and M8 and M9 straps as the chip's grid. The feed points are taken as the chip's bumps over the block, a staggered
-array of 100 um pitch for each net. The static drop must stay within 3% of 0.63 V on each rail at SS, with the macro
-powers of the specification added (5 mW for the 2048x39, 4 mW for each 256x128 and 64x256, 3 mW for each 256x64
-and 2 mW for each 256x32).
+The static drop must stay within 3% of 0.63 V (18.9 mV) on each rail at SS, with the macro powers of the
+specification added (5 mW for the 2048x39, 4 mW for each 256x128 and 64x256, 3 mW for each 256x64 and 2 mW for each
+256x32). On the workload the block then draws 130 mW, 123 mW of it in the SRAMs, so each rail carries about 206 mA,
+and most of it enters the 20 macros. The feed points are the chip's bumps over the block, a staggered array of
+100 um pitch for each net, each bump landing on a pad of 30 um square (see *Ejea-uRPF integration notes*, Power).
+
+.. list-table:: Supply straps (each entry is a VDD and VSS pair)
+   :header-rows: 1
+
+   * - Layer
+     - Core
+     - Over each SRAM
+   * - M1, M2
+     - 0.018 um follow-pins
+     -
+   * - M5
+     - 0.12 um, every 2.7 um
+     - 0.12 um, every 1.08 um
+   * - M6
+     - 0.288 um, every 10.8 um
+     - 0.288 um, every 2.16 um (1.08 um over the far SRAMs)
+   * - M7
+     - 0.544 um, every 5.4 um
+     - 0.544 um, every 2.16 um
+   * - M8, M9
+     - 0.48 um, every 1.04 um
+     - as in the core
+
+Every crossing of two straps of a net carries a via array, and the SRAM grid joins M8 directly. The M6 to M7 and
+M8 to M9 arrays take cut pitches of 0.08 and 0.114 um, which the kit's cut spacing needs. The sizes follow from
+where the current has to go.
+
+* Feeds. Four VSS bumps and six VDD bumps stand over the die. Inside the array no point is more than 70.7 um from a
+  bump of each net, but the four SRAMs of column 8 lie 80 to 94 um from the nearest VSS bump. The east edge lies
+  90 um past the last VSS bump column, and 79 mA of VSS current is drawn in the last 75 um before it. VSS therefore
+  sets the grid.
+* M8 and M9. Sign-off takes them at 0.401 ohm a square. The kit allows straps up to 2 um wide, but straps of 0.5 um
+  or more need 0.5 to 1 um of spacing and narrower ones only 0.04 um, so 0.48 um straps give each net 46% of each
+  layer, 0.87 ohm a square per net. M8 carries the east-west current and M9 the north-south. The 79 mA spread over
+  the 193 um height and drawn over the last 75 um drop 0.87 x 79 mA x 75 / (2 x 193) = 13 mV in M8 alone, so these
+  two layers take most of the budget and are filled.
+* Pads. The drop into a bump depends on its footprint. With this grid, VSS reads 21.9 mV (3.5%) with pads of
+  16 um and 17.2 mV with pads of 30 um, of which 16.1 mV lies in M8 and M9.
+* SRAMs. Sign-off lays each M4 rail's share of a macro's current, about 0.17 mA, at the middle of the rail, so M5
+  crosses the rails every 1.08 um and the two-cut M4 to M5 vias (5.9 ohm) keep that step near 0.5 mV. M6 and M7
+  over the macros carry east-west and north-south current where the macros leave the channels little metal. M6 is
+  twice as dense over the macros farther than 70.7 um from every VSS bump (column 8), which saves 0.25 mV there.
+* Cells. The follow-pins of M1 and M2 together have about 28 ohm per um. A clock buffer at the end of a 4.5 um run
+  beside a macro halo read 7 mV of its own, so core M5 straps, each with a via stack to every rail, stand every
+  2.7 um.
+* Routing. Against the grid of run r09, the straps take 24% of the global router's capacity on M5, 15% on M6 and 35%
+  on M7. M6, the busiest layer, stays at 14% use, and global routing ends with no overflow. Dense M6 over every SRAM,
+  or over columns 7 and 8, overflowed beside the macros' pin edges, so it is kept to column 8.
+
+.. list-table:: Static drop at SS (sign-off, run r11; macro power is an estimate)
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Worst point
+   * - VDD
+     - 6.6 mV (1.05%)
+     - ``clkbuf_leaf_83_clk_core`` (77.7, 103.4)
+   * - VSS
+     - 17.2 mV (2.74%)
+     - ``u_set.u_bank1.u_macro`` (255.0, 38.1)
 
 Test
 ----

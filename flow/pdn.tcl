@@ -27,7 +27,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
 # The SRAM supply pins are M4 rails across each macro. M5, M6 and M7 straps
-# over every macro pick them up and join the core grid's M8.
+# over every macro pick them up and join the core grid's M8. The M5 offset
+# keeps every strap off the ends of the rails of all five macro widths, where
+# the builder would find too little overlap for a via.
 proc sram_grid {name instances m6_pitch} {
   define_pdn_grid -name $name -macro -instances $instances -voltage_domains CORE \
     -halo {2.0 2.0 2.0 2.0}

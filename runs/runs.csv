@@ -8,3 +8,6 @@ r06,101f01c,clock tree (SRAMs as sinks; clk_ctrl balanced; scan_out false path),
 r07,101f01c,final DEF and GDS (first route),27.7,0.0,162.5,0.0,-16.3,0,200 before the via fix; 0 after,3177,52.1,5.7,r07_first_route.rst
 r08,101f01c,final DEF and GDS,76.0,0.0,165.4,0.0,6.9,0,0,3193,52.1,6.7,r08_routed.rst
 r09,7025afb,whole sign-off run,79.7,0.0,165.4,0.0,6.9,0,0,3193,52.1,6.7,r09_first_signoff.rst
+r10,f0b4a76,final GDS and eight sign-off checks (hold fails),54.8,0.0,131.1,0.0,-1.8,0,0,3219,52.2,6.3,r10_power_grid.rst
+r11,6bb559a,final GDS and eleven sign-off checks (all pass),82.2,0.0,149.6,0.0,12.0,0,0,3240,52.2,7.9,r10_power_grid.rst
+r12,6bb559a,whole sign-off run: SIGNOFF PASS,82.2,0.0,149.6,0.0,12.0,0,0,3240,52.2,7.9,r12_signoff_pass.rst
