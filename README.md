@@ -7,44 +7,45 @@ reads the counters and takes the interrupt over AXI4-Lite at 500 MHz. The block 
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run r08 (make picture).
+The picture is the routed layout of run r08 (make picture); the grid above M7 was made denser in run r11.
 
 ## Targets and results
 
-Figures come from the routed layout of run r08 and the whole sign-off run r09, both on commit 7025afb.
+A0 is signed off: `signoff run signoff/urpf.toml` gives SIGNOFF PASS on the routed layout of commit 6bb559a
+(run r12), with an empty pending list, and the project's own checks pass on the same layout. Figures come from that
+run unless the row says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Lookup rate | 1,000 M/s | 1,000 M/s | bench, workload run |
 | Latency, request to verdict | at most 38 cycles | 25 cycles | bench, every run |
-| Setup at SS, both modes | 0 ps slack | +79.7 ps | sign-off r09 |
-| Hold at FF and SS, both modes | 0 ps slack | +6.9 ps | sign-off r09 |
-| Clock insertion at SS with derate | at most 350 ps | 240 ps on both clocks | clock-tree check r08 |
-| Clock skew | at most 80 ps | 18 ps over both clocks | clock-tree check r08 |
-| Port registers from mean arrival | within 35 ps (plan) | 6 ps | clock-tree check r08 |
-| Clock slew at TT | at most 60 ps | 41 ps | clock-tree check r08 |
-| SLVT share | at most 32% of cells | 6.7% | final check r08 |
-| Utilization | 52% at the start | 51.9% placed, 52.1% routed | floorplan and final checks r08 |
-| Aspect ratio | about 1.4:1 | 261.36 x 187.92 um core, 1.39:1 | floorplan check r08 |
-| Signal layers | M2 to M7 | M2 to M7 | sign-off routing r09 |
-| Scan chains | at most 600 flops | 16 chains, at most 270 | scan shift simulation r08 |
-| Spare cells | at least 2% of cell area, 30 um cover | 2.28%, 26.5 um | floorplan check r08 |
-| Setup kept for A1 | at least 300 ps | 517 ps (read data), 687 ps (vrd_pass) | final check r08 |
-| Static IR drop per rail | at most 3% | 49.9% VDD, 76.2% VSS, **not met** | sign-off r09 |
-| Cells | about 48,000 (estimate) | 15,903 synthesized, 19,419 routed | r08 |
+| Setup at SS, both modes | 0 ps slack | +82.2 ps | sign-off |
+| Hold at FF, SS and TT, both modes | 0 ps slack | +12.0 ps | sign-off |
+| Clock insertion at SS with derate | at most 350 ps | 265 ps (clk_core), 263 ps (clk_ctrl) | clock-tree check |
+| Clock skew | at most 80 ps | 17.9 ps over both clocks | clock-tree check |
+| Port registers from mean arrival | within 35 ps (plan) | 7.6 ps | clock-tree check |
+| SLVT share | at most 32% of cells | 7.9% | final check |
+| Utilization | 52% at the start | 51.9% placed, 52.2% routed | floorplan and final checks |
+| Aspect ratio | about 1.4:1 | 261.36 x 187.92 um core, 1.39:1 | floorplan check |
+| Signal layers | M2 to M7 | M2 to M7 | sign-off routing |
+| Static IR drop per rail | at most 3% | 1.05% VDD, 2.74% VSS | sign-off |
+| Scan chains | at most 600 flops | 16 chains, at most 270 | scan shift simulation |
+| Spare cells | at least 2% of cell area, 30 um cover | 2.28%, 26.5 um | floorplan check (r04 placement) |
+| Setup kept for A1 | at least 300 ps | 505 ps (read data), 677 ps (vrd_pass) | final check |
+| Power on the workload | (no limit) | 130 mW, 123 mW of it in the SRAMs | sign-off |
+| Cells | about 48,000 (estimate) | 15,637 synthesized, 19,994 routed | sign-off, final check |
+
+The IR figures assume the chip's bumps land on 30 um pads over the block (see the integration notes, Power).
 
 ## Status
 
-The design is not signed off. The whole sign-off run r09 passes every check but two: the static IR drop, which
-the upper power grid and the bump feeds cannot meet yet, and the run record, which is written once the layout is
-final. Both stand in signoff/pending.
+Closed: the specification, RTL (frozen at commit a85dd22), reference model and testbench; the whole A0 sign-off
+(function, logic, timing in both modes at SS, TT and FF, layout, power and IR, DRC and LVS); the project's
+floorplan, clock-tree, scan shift, reset, final and views checks; the hand-off views.
 
-Closed: the specification, RTL (frozen at commit a85dd22), reference model and testbench; function (bench,
-coverage of 99.8% of lines and 99.0% of branches, 30 of 30 mutants, gate-level simulation), logic, timing in both
-modes at three corners, placement, routing, DRC and LVS in sign-off; the project's floorplan, clock-tree, scan
-shift, reset and final checks.
-
-Open: IR drop and the A1 metal change.
+Open: the A1 metal change (ECO script, patched RTL and its tests, A1 sign-off and the layout XOR) is not started.
+`make signoff` was not yet run end to end from an empty build folder; its steps were run one by one on the layout
+that passed.
 
 The block is hardened as one flat level, so sign-off times it whole and the project has no script of its own for
 flat timing across a hierarchy.
