@@ -338,8 +338,10 @@ Insertion is measured at SS with the 5% late derate to every flip-flop, clock ga
 
 The skew target is 60 ps against the specification's 80 ps. Registers on port paths are held within 35 ps of their
 clock's mean arrival, below sign-off's bar at 1 GHz, so that the lookup registers at *t* and the verdict
-registers at *t* + 60 ps cannot both pass. The routed layout of run r08 has 240 ps of insertion on both clocks,
-18 ps of skew over both, port registers within 6 ps of the mean, and at most 41 ps of clock slew at TT.
+registers at *t* + 60 ps cannot both pass. The routed layout of run r08 had 240 ps of insertion on both clocks,
+18 ps of skew over both, port registers within 6 ps of the mean, and at most 41 ps of clock slew at TT. The
+denser power grid of run r11 took some tracks from the tree's wires, and the signed-off layout has 265 ps of
+insertion at SS, 17.9 ps of skew over both clocks and port registers within 7.6 ps of their mean.
 
 Power grid
 ----------

@@ -35,7 +35,9 @@ run unless the row says otherwise.
 | Power on the workload | (no limit) | 130 mW, 123 mW of it in the SRAMs | sign-off |
 | Cells | about 48,000 (estimate) | 15,637 synthesized, 19,994 routed | sign-off, final check |
 
-The IR figures assume the chip's bumps land on 30 um pads over the block (see the integration notes, Power).
+The IR and power figures are estimates, since the SRAM macros have only a typical view and their power is the
+specification's figure plus that view's. They also assume that the chip's bumps land on 30 um pads over the block
+(see the integration notes, Power).
 
 ## Status
 
