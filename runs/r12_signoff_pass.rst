@@ -18,5 +18,7 @@ SS, skew 17.9 ps over both clocks, port registers within 7.6 ps of their mean, c
 scan shift of all 16 chains and the four-state reset simulation of the final netlist, and the views check.
 
 The flow was run again from the floorplan during this run, after a comment in flow/pdn.tcl changed; the DEF that
-sign-off exported and the rebuilt DEF are the same apart from their comment lines. ``make signoff``, which does
-the same from an empty build folder in one command, was not run end to end in this session.
+sign-off exported and the rebuilt DEF are the same apart from their comment lines. ``make signoff`` then did the
+same from an empty build folder in one command: it rebuilt the layout, sign-off gave SIGNOFF PASS with 29 checks
+passing (record among them, so the rebuilt figures lie within 2% of those recorded), and every own check passed
+while each of their bad cases failed.

@@ -45,9 +45,10 @@ Closed: the specification, RTL (frozen at commit a85dd22), reference model and t
 (function, logic, timing in both modes at SS, TT and FF, layout, power and IR, DRC and LVS); the project's
 floorplan, clock-tree, scan shift, reset, final and views checks; the hand-off views.
 
+`make signoff` from an empty build folder, on commit c69c4bd, rebuilt the layout, gave SIGNOFF PASS with the
+recorded figures matched, and passed every one of the project's own checks, each bad case failing as it should.
+
 Open: the A1 metal change (ECO script, patched RTL and its tests, A1 sign-off and the layout XOR) is not started.
-`make signoff` was not yet run end to end from an empty build folder; its steps were run one by one on the layout
-that passed.
 
 The block is hardened as one flat level, so sign-off times it whole and the project has no script of its own for
 flat timing across a hierarchy.
