@@ -4,10 +4,13 @@ design = "design.json"
 # The two clocks come from one source with aligned rising edges.
 related_clocks = [["clk_core", "clk_ctrl"]]
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/urpf.v"
-def = "build/flow/results/asap7/urpf/base/6_final.def"
-gds = "build/flow/results/asap7/urpf/base/6_final.gds"
+synth = "$flow/synth/urpf.v"
+def = "$flow/results/asap7/urpf/base/6_final.def"
+gds = "$flow/results/asap7/urpf/base/6_final.gds"
 
 # MODES
 [[mode]]
