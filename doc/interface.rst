@@ -243,12 +243,12 @@ Register map
      - ``STATUS``
      - RO
      - (live)
-     - [0] ``core_reset``, [1] ``busy``
+     - [0] ``core_reset``, [1] ``busy``, [8] ``revision`` (0 in A0, 1 in A1)
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - [0] ``update_done``, [1] ``update_error``
+     - [0] ``update_done``, [1] ``update_error``, [2] ``empty_set`` (A1 only, clear on write, reads 0 in A0)
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -347,7 +347,16 @@ lookups and update writes. They are 48 bits wide, reset by ``rst_core_n``, wrap 
      - every SRAM write slot (a node at levels 1 to 4 writes two macros in one slot)
 
 ``irq`` is registered on ``clk_ctrl`` and is high one cycle after any bit of ``IRQ_STATUS`` and the same bit of
-``IRQ_ENABLE`` are both set.
+``IRQ_ENABLE`` are both set. In A1 it is also high one cycle after ``IRQ_STATUS.empty_set`` is set, which has no
+enable bit.
+
+In A1, ``IRQ_STATUS.empty_set`` is set by every lookup counted as an empty-set lookup, two ``clk_core`` edges
+after the edge that raises its ``vrd_valid``. Set 0 and a set with a non-zero slot never set it. Any accepted write
+to ``IRQ_STATUS`` clears it, whatever the data and strobes. The clear acts at both ``clk_core`` edges of the
+``clk_ctrl`` cycle after the accepting edge, and an event at the same edge wins, so an event at the first of those
+edges is cleared at the second. It is cleared and held clear by the core reset and kept through ``rst_ctrl_n``
+alone, after which ``irq`` rises again one ``clk_ctrl`` cycle after the reset ends. Software tells A1 from A0 by
+``STATUS.revision``.
 
 Update commands
 ---------------
@@ -404,6 +413,8 @@ Ordering
      - The high word belongs to the later low-word read.
    * - A write-one-to-clear and a new event on the same bit in one cycle
      - The bit ends set.
+   * - A write to ``IRQ_STATUS`` and an empty-set lookup (A1)
+     - The flag ends set if the event comes at the second ``clk_core`` edge of the clear or later.
    * - A read and a write of one register accepted at the same edge
      - The read returns the value before the write.
    * - ``rst_core_n`` during lookups

@@ -32,19 +32,29 @@ levels and IPv6 to /64 needs nine.
   Set 0 is the reserved null-route set.
 * A set holds four 16-bit interfaces, slot 0 first. Interface 0 marks an empty slot and never matches.
 
-.. list-table:: A0 verdict
+.. list-table:: Verdict
    :header-rows: 1
 
    * - Mode
      - Pass when
+     - Set 0 in A0
+     - Set 0 in A1
    * - off
      - always, and no table is read
+     - pass
+     - pass
    * - strict
      - a route exists, the set is not set 0, and slot 0 equals ``lkup_iif``
+     - fail
+     - fail
    * - feasible
      - a route exists, the set is not set 0, and a non-empty slot equals ``lkup_iif``
+     - fail
+     - fail
    * - loose
-     - a route exists (set 0 counts as a route in A0)
+     - a route exists, and in A1 the set is not set 0
+     - pass
+     - fail
 
 While ``CTRL.enable`` is clear (its reset value) every lookup is answered as in mode off, so verdicts are defined
 before software has written the tables. A lookup takes the enable bit as it stands when the lookup is accepted.
@@ -429,20 +439,46 @@ INV, AOI21, XOR2, a 2:1 mux and one scan flop tied to a nearby clock leaf and st
 mux cell, so the mux is an AO22x1 whose select complement comes from the cluster's INV. Columns 6 and 7 stand back
 to back with no channel between them, so a strip of rows is kept between them for clusters.
 
-A1 changes two things, using only spares and metal from V1 up.
+A1 changes two things, using only spares and metal from V1 up. Its RTL is A0's with the change in
+``eco/a1.patch``, and the reference model takes the revision as a setting.
 
-* A loose lookup that ends on set 0 fails, so set 0 fails in every checking mode. Mode off is unchanged.
-* A clear-on-write sticky status bit, which raises ``irq``, is set when a lookup reads a set other than set 0 with
-  no non-empty slot.
+* A loose lookup that ends on set 0 fails, so set 0 fails in every checking mode (see Verdict). Mode off is
+  unchanged.
+* A clear-on-write sticky flag, ``IRQ_STATUS.empty_set`` (bit 2), is set by every lookup that the empty-set
+  counter counts: enabled, mode not off, and a route to a set other than set 0 whose four slots are 0. Set 0 and a
+  set with any non-zero slot never set it. The flag raises ``irq`` whatever ``IRQ_ENABLE`` holds.
+* ``STATUS`` bit 8 reads 1 in A1 and 0 in A0, so software tells the revisions apart without a new register.
+
+The flag follows these rules (interface notes, Register map).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Flag
+   * - empty-set lookup
+     - set at the second ``clk_core`` edge after the edge that raises ``vrd_valid`` for the lookup
+   * - any accepted write to ``IRQ_STATUS``, whatever its data and strobes
+     - cleared at both ``clk_core`` edges of the ``clk_ctrl`` cycle after the edge that accepts the write, the
+       second being the ``clk_ctrl`` edge at which the other bits change
+   * - an event and a clear at one ``clk_core`` edge
+     - set (the event wins), so only an event at the second edge of the clear outlives it; the empty-set counter
+       still counts one at the first
+   * - ``rst_core_n`` alone
+     - cleared from the edge at which the core reset takes effect, and held clear while it lasts
+   * - ``rst_ctrl_n`` alone
+     - kept; ``irq`` is low during the reset and rises again one ``clk_ctrl`` cycle after it ends
+   * - both resets
+     - cleared
 
 A0 prepares for both as follows.
 
 * The verdict stage registers ``null_route`` and ``empty`` with each lookup, and the counters register the same
   events for their increments.
-* The A1 sticky bit is a ``clk_core`` spare flop next to the counters. It is set from the counters' registered
-  empty-set event, cleared by the one-cycle ``clk_ctrl`` write strobe, and cleared by the core reset through its D
-  input, because the spare flop has no reset pin. The control side reads it as a level and ORs it into the
-  interrupt.
+* The A1 flag is a ``clk_core`` spare flop next to the counters. It is set from the counters' registered
+  empty-set event, cleared by the one-cycle ``clk_ctrl`` decode of an ``IRQ_STATUS`` write, and cleared by the core
+  reset through its D input, because the spare flop has no reset pin. The control side reads it as a level and
+  ORs it into the interrupt register's D input and into bit 2 of the read data.
 * A cluster with a ``clk_core`` flop stands within 10 um of the counters' event registers, and one within 10 um
   of the verdict output registers and of the interrupt and read-data registers.
 * The A0 layout keeps at least 300 ps of setup slack at SS on the D inputs of ``vrd_pass``, the interrupt register
