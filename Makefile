@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/views.mk
 include tb/bench.mk
 include tools/checks.mk
+include eco/a1.mk
 
 .PHONY: all ci ci-function ci-early ci-equiv ci-reset signoff signoff-run signoff-own
 
