@@ -42,12 +42,17 @@ ci-reset: $(FLOW_WORK)/place.done
 	$(MAKE) --no-print-directory reset-sim-netlist NETLIST=$(PLACED_NETLIST)
 
 # README PICTURE
-# doc/images/layout.png is generated here from the layout and committed.
+# doc/images/layout.png is generated here from the layout and committed: cells, macros by table and the clock
+# wires, with the supply grid and signal wires left out.
+PICTURE_WIDTH ?= 720
+PYTHON_EXE ?= python3
 .PHONY: picture
 picture: $(FLOW_WORK)/finish.done
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(PROJECT_DIR)/doc/images/layout.png \
-	  IMAGE_RESOLUTION=0.5 openroad -no_init -exit $(PROJECT_DIR)/flow/save_image.tcl > $(FLOW_WORK)/picture.log 2>&1
+	IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_VIEW_DEF=$(FLOW_WORK)/picture.def \
+	  openroad -no_init -exit $(PROJECT_DIR)/flow/picture_view.tcl > $(FLOW_WORK)/picture.log 2>&1
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) $(PROJECT_DIR)/flow/draw_layout.py $(FLOW_WORK)/picture.def \
+	  $(PROJECT_DIR)/doc/images/layout.png $(PICTURE_WIDTH)
 
 # SUPPLY FEED POINTS
 # signoff/urpf_bumps.toml is generated here from the floorplan's grid and committed.
@@ -71,7 +76,7 @@ final-check-selftest:
 	if FINAL_DB=$(FINAL_DB) FINAL_SDC=$(FINAL_SDC) FINAL_SPEF=$(FINAL_SPEF) FINAL_EDIT=$(PROJECT_DIR)/tests/cases/final_bad.tcl \
 	  $(LAYOUT_SCRIPT) $(PROJECT_DIR)/checks/final_check.tcl > $(FLOW_WORK)/final_check_bad.log 2>&1; then \
 	  echo "final check passed a bad layout"; exit 1; fi
-	grep -E '^FAIL (SLVT|read-data)' $(FLOW_WORK)/final_check_bad.log
+	grep -E '^FAIL (SLVT|read-data|spare)' $(FLOW_WORK)/final_check_bad.log
 
 # SIGN-OFF
 # The whole flow from a clean build folder to GDS, the sign-off command, and the project's own checks of

@@ -72,3 +72,10 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ctrl_n"]
 modes = ["shift"]
 reason = "asynchronous reset pins, held inactive while the chains shift"
+
+# FAULTS
+# The write bus is timed over two cycles (constraints, func mode). The bench's assertion in the update unit must
+# catch a bus that reloads under a write in flight.
+[[fault]]
+patch = "tests/cases/bus_reload_in_flight.patch"
+fails = "bench"
