@@ -275,6 +275,200 @@ if {[catch {
   } else {
     pass "$message[expr {$slew_limit eq "" ? ", no limit at this corner" : ""}]"
   }
+
+  # RULE AND LAYERS BY LEVEL
+  # Root is the port's net and the delay buffers' nets beside the root buffer,
+  # trunk the rest of the run of single-load nets from the port, branch every
+  # other net that reaches no register or SRAM clock pin, and leaf the nets at
+  # those pins.
+  # Every net above the leaves must carry a rule of at least twice each
+  # routing layer's spacing. Layers are read from the wires once routed, and
+  # from the global route's guides before that.
+  proc net_layer_lengths {net} {
+    set lengths {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set shapes [odb::dbWireShapeItr]
+      set shape [odb::dbShape]
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {![$shape isVia]} {
+          dict incr lengths [[$shape getTechLayer] getName] [expr {max([$shape getDX], [$shape getDY])}]
+        }
+      }
+      return [list wire $lengths]
+    }
+    set guides [$net getGuides]
+    if {[llength $guides]} {
+      foreach guide $guides {
+        set box [$guide getBox]
+        dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+      }
+      return [list guides $lengths]
+    }
+    return [list none {}]
+  }
+
+  proc pin_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      return 0
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set routing_layers {}
+  for {set number [$block getMinRoutingLayer]} {$number <= [$block getMaxRoutingLayer]} {incr number} {
+    lappend routing_layers [$tech findRoutingLayer $number]
+  }
+  set clock_layers "the signal layers"
+  if {[$block getMinLayerForClock] > 0} {
+    set clock_layers [format "%s to %s" [[$tech findRoutingLayer [$block getMinLayerForClock]] getName] \
+      [[$tech findRoutingLayer [$block getMaxLayerForClock]] getName]]
+  }
+  puts "     $tag clock nets above the leaves may route on $clock_layers"
+
+  set net_levels {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set nets [list [list [$block findNet [get_full_name $source]] root]]
+      while {[llength $nets]} {
+        set next {}
+        foreach item $nets {
+          lassign $item net level
+          set leaf 0
+          set outputs {}
+          set loads 0
+          foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+              continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master getType] eq "BLOCK"} {
+              set leaf 1
+            } elseif {[string match ICG* [$master getName]]} {
+              lappend outputs [[$inst findITerm GCLK] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+              set leaf 1
+            } else {
+              foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                  lappend outputs [$output getNet]
+                }
+              }
+            }
+          }
+          if {$leaf} {
+            set level leaf
+          } elseif {$loads > 1} {
+            set level branch
+          }
+          lappend net_levels [list [get_name $clock] $level $net]
+          foreach output $outputs {
+            if {$level ni {root trunk}} {
+              set output_level branch
+            } elseif {$level eq "root" && [pin_span $output] < 5 * $dbu} {
+              set output_level root
+            } else {
+              set output_level trunk
+            }
+            lappend next [list $output $output_level]
+          }
+        }
+        set nets $next
+      }
+    }
+  }
+  if {![llength $net_levels]} {
+    error "no clock nets found"
+  }
+
+  set missing {}
+  set upper_count 0
+  foreach clock [lsort -unique [lmap item $net_levels {lindex $item 0}]] {
+    foreach level {root trunk branch leaf} {
+      set count 0
+      set rules {}
+      set lengths {}
+      set sources {}
+      foreach item $net_levels {
+        lassign $item net_clock net_level net
+        if {$net_clock ne $clock || $net_level ne $level} {
+          continue
+        }
+        incr count
+        set rule [$net getNonDefaultRule]
+        set double_spacing 0
+        if {$rule ne "NULL"} {
+          dict incr rules [$rule getName]
+          set double_spacing 1
+          foreach layer $routing_layers {
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL" || [$layer_rule getSpacing] < 2 * [$layer getSpacing]} {
+              set double_spacing 0
+            }
+          }
+        } else {
+          dict incr rules none
+        }
+        if {$level ne "leaf"} {
+          incr upper_count
+          if {!$double_spacing} {
+            lappend missing "$level net [$net getName] of $clock"
+          }
+        }
+        lassign [net_layer_lengths $net] source net_lengths
+        dict set sources $source 1
+        dict for {layer length} $net_lengths {
+          dict incr lengths $layer $length
+        }
+      }
+      if {!$count} {
+        continue
+      }
+      set total [expr {[tcl::mathop::+ 0 {*}[dict values $lengths]] / double($dbu)}]
+      set shares {}
+      foreach layer [lsort [dict keys $lengths]] {
+        set length [expr {[dict get $lengths $layer] / double($dbu)}]
+        if {$total > 0 && $length / $total >= 0.005} {
+          lappend shares [format "%s %.0f%%" $layer [expr {100.0 * $length / $total}]]
+        }
+      }
+      set rule_text [join [lmap {name number} $rules {format "%s on %d" $name $number}] ", "]
+      if {[dict exists $sources none] && [dict size $sources] == 1} {
+        set layer_text "not routed"
+      } else {
+        set layer_text [format "%.0f um of %s: %s" $total [join [dict keys $sources] " and "] [join $shares ", "]]
+      }
+      puts [format "     %s %s %-6s %3d nets, rule %s; %s" $tag $clock $level $count $rule_text $layer_text]
+    }
+  }
+  if {!$upper_count} {
+    error "no clock nets above the leaves found"
+  }
+  foreach name [lrange $missing 0 9] {
+    puts "     $tag $name has no double-spacing rule"
+  }
+  set message [format "%s double-spacing rule on %d of %d root, trunk and branch nets" $tag \
+    [expr {$upper_count - [llength $missing]}] $upper_count]
+  if {[llength $missing]} {
+    fail $message
+  } else {
+    pass $message
+  }
 } error]} {
   fail "$tag: $error"
 }

@@ -311,20 +311,58 @@ blockage is placed at the channel mouths.
 Clocks
 ------
 
-Both clocks enter at the southwest corner, and the farthest sinks are about 475 um away. The tree runs as a trunk
-on M6 and M7 under a non-default rule from the corner to the die centre, then four levels spread to taps in the
-channels and in the south band, with one leaf level below each tap. The tree builder makes all of it, with its
-buffers cut at most every 60 um and taken from the SLVT buffers, because with RVT cells the insertion rose from 205
-to 300 ps. The SRAM clock pins are ordinary sinks of the builder, which balances them with the flip-flops. Hanging
-them on the register tree by hand left them 56 to 77 um from the nearest leaf and gave 104 ps of clock slew
-(run r05). ``clk_ctrl`` reaches only the south band, so five buffers at its port delay it until the mean flip-flop
-arrivals of the two clocks agree, and paths between them see no more skew than the core's own. Clock gates are
-used only for register groups that change rarely (command staging, register file, counter high words), which lie
-in the south band near the root, so no gate adds a level on the way to the farthest sinks.
+Both clocks enter at the southwest corner, and the farthest sinks are about 475 um away. The tree builder makes
+each tree from its clock pin: a trunk of single buffers to the die centre, then four levels of branches that spread
+to taps in the channels and in the south band, with one leaf level below each tap. Its buffers are cut at most
+every 60 um and taken from the SLVT buffers, because with RVT cells the insertion rose from 205 to 300 ps. Both roots
+are BUFx12f, which drives the first 50 um of trunk. The SRAM clock pins are ordinary sinks of the builder, which
+balances them with the flip-flops. Hanging them on the register tree by hand left them 56 to 77 um from the nearest
+leaf and gave 104 ps of clock slew (run r05). ``clk_ctrl`` reaches only the south band, so buffers at its port
+(six in run r13) delay it until the mean flip-flop arrivals of the two clocks agree, and paths between them see no
+more skew than the core's own. Clock gates are used only for register groups that change rarely (command staging,
+register file, counter high words), which lie in the south band near the root, so no gate adds a level on the way
+to the farthest sinks.
+
+Every clock net above the leaf buffers is routed under one non-default rule: the port nets, the delay buffers'
+nets, the trunk and the branches, 82 nets in all. The rule doubles each layer's spacing, which keeps signal wires
+away from nets that cross the whole block, and keeps each layer's own width, because the kit's width table on M6
+and M7 allows nothing between 0.032 and 0.16 um. The global router keeps these nets on M6 and M7, the layers with
+the least resistance below the supply layers, and routes the leaf nets on the signal layers. It treats a clock
+gate's clock pin as a register's, so the nets into the gates also stay on the signal layers. The tree builder adds
+no rule of its own. The clock-tree check reports the rule and layers of each level and fails where a net above the
+leaves lacks a rule of twice the spacing.
+
+.. list-table:: Levels of the routed tree (run r13, clk_core / clk_ctrl)
+   :header-rows: 1
+
+   * - Level
+     - Nets
+     - Rule
+     - Wire on M6 and M7
+   * - root (port and delay buffers)
+     - 1 / 7
+     - double spacing
+     - 99% / 80%
+   * - trunk
+     - 3 / 2
+     - double spacing
+     - 98% / 99%
+   * - branch
+     - 43 / 26
+     - double spacing
+     - 96% / 86%
+   * - leaf
+     - 141 / 45
+     - none
+     - 20% / 12%
+
+The delay buffers of ``clk_ctrl`` stand side by side, so their nets are routed locally on M2 and M3. Below M6 the
+branches hold the nets into the clock gates and a few nets that the detailed router moved off their global-route
+layers (the longest has 15 um of M4).
 
 Insertion is measured at SS with the 5% late derate to every flip-flop, clock gate and macro clock pin.
 
-.. list-table:: Insertion of clk_core through its deepest branch at SS (run r08)
+.. list-table:: Insertion of clk_core to its latest flip-flop at SS (run r13)
    :header-rows: 1
 
    * - Segment
@@ -332,26 +370,46 @@ Insertion is measured at SS with the 5% late derate to every flip-flop, clock ga
      - Measured (ps)
    * - port, trunk and distribution to the taps
      - 190
-     - 169
+     - 197
    * - tap buffer
      - 50
-     - 26
+     - 28
    * - leaf buffer and wire
      - 55
-     - 33
+     - 40
    * - 5% late derate and margin
      - 55
      - included above
    * - total
      - 350
-     - 228
+     - 265
 
-The skew target is 60 ps against the specification's 80 ps. Registers on port paths are held within 35 ps of their
-clock's mean arrival, below sign-off's bar at 1 GHz, so that the lookup registers at *t* and the verdict
-registers at *t* + 60 ps cannot both pass. The routed layout of run r08 had 240 ps of insertion on both clocks,
-18 ps of skew over both, port registers within 6 ps of the mean, and at most 41 ps of clock slew at TT. The
-denser power grid of run r11 took some tracks from the tree's wires, and the signed-off layout has 265 ps of
-insertion at SS, 17.9 ps of skew over both clocks and port registers within 7.6 ps of their mean.
+The first segment runs 7 ps over its share on this path, which the tap and leaf segments more than repay. The skew
+target is 60 ps against the specification's 80 ps. Registers on port paths are held within 35 ps of their clock's
+mean arrival, below sign-off's bar at 1 GHz, so that the lookup registers at *t* and the verdict registers at
+*t* + 60 ps cannot both pass. The clock slew at every clock pin must stay within 60 ps at TT.
+
+.. list-table:: Routed tree (run r13, extracted)
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Target
+   * - insertion at SS, worst of both clocks
+     - 265.0 ps
+     - 350 ps
+   * - skew at SS over both clocks
+     - 17.4 ps
+     - 60 ps
+   * - port registers from their clock's mean at SS
+     - 6.7 ps
+     - 35 ps
+   * - clock slew at TT
+     - 36.1 ps
+     - 60 ps
+
+Sign-off's clocks group reads 241 ps of latency, 15.4 ps of skew, 8.7 ps of port skew and 26.8 ps of clock-pin
+slew on the same layout.
 
 Power grid
 ----------

@@ -36,6 +36,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_vias.tcl
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The tree is built against the clock range M4 to M7. The clock stage then
+# keeps every clock net above the leaf buffers on M6 and M7.
 export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7

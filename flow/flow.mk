@@ -54,7 +54,7 @@ define stage_report
 endef
 
 # CLOCK TREE
-CTS_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config_cts.mk cts_repair.tcl)
+CTS_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config_cts.mk clock_tree.tcl)
 cts: $(FLOW_WORK)/cts.done
 $(FLOW_WORK)/cts.done: $(FLOW_WORK)/place.done $(CTS_SCRIPTS) $(FLOW_SDC)
 	$(LAYOUT_FLOW) do-cts
@@ -95,8 +95,10 @@ flow-clean:
 
 # CLOCK TREE CHECK
 # Insertion, skew, port-register spread and clock slew at each corner and mode,
-# on the tree's database by default; CLOCK_TREE_STAGE=grt, route or finish for later ones.
-# The broken tree of the tests has unrouted buffers, so it is timed on placement estimates.
+# and the routing rule and layers of each level of the tree, on the tree's
+# database by default; CLOCK_TREE_STAGE=grt, route or finish for later ones.
+# The broken trees of the tests are timed on placement estimates, since the
+# first has unrouted buffers and the second fails on its rule alone.
 CLOCK_TREE_STAGE ?= cts
 CLOCK_TREE_DB = $(FLOW_RESULTS)/$(CLOCK_TREE_DB_$(CLOCK_TREE_STAGE))
 CLOCK_TREE_DB_cts = 4_cts.odb
@@ -131,6 +133,12 @@ clock-tree-check: $(FLOW_WORK)/$(CLOCK_TREE_STAGE).done
 	if $(call clock_tree_run,func,TT,$$log,placement,$(PROJECT_DIR)/tests/cases/clock_tree_bad.tcl); then \
 	  echo "clock tree check passed a broken tree, see $$log"; exit 1; fi; \
 	grep -h '^FAIL' $$log; echo "clock-tree-check: the broken tree failed, as expected"
+	@log=$(CLOCK_TREE_OUT)/$(CLOCK_TREE_STAGE)_no_rule.log; \
+	if $(call clock_tree_run,func,SS,$$log,placement,$(PROJECT_DIR)/tests/cases/clock_tree_no_rule.tcl); then \
+	  echo "clock tree check passed a branch net without the rule, see $$log"; exit 1; fi; \
+	grep -q '^FAIL.*double-spacing rule' $$log || { echo "no rule failure in $$log"; exit 1; }; \
+	grep -h '^FAIL\|has no double-spacing rule' $$log; \
+	echo "clock-tree-check: the branch net without the rule failed, as expected"
 
 # FLOORPLAN CHECK
 # The placed design must pass, and the broken case kept with the tests must fail.

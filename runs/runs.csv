@@ -11,3 +11,4 @@ r09,7025afb,whole sign-off run,79.7,0.0,165.4,0.0,6.9,0,0,3193,52.1,6.7,r09_firs
 r10,f0b4a76,final GDS and eight sign-off checks (hold fails),54.8,0.0,131.1,0.0,-1.8,0,0,3219,52.2,6.3,r10_power_grid.rst
 r11,6bb559a,final GDS and eleven sign-off checks (all pass),82.2,0.0,149.6,0.0,12.0,0,0,3240,52.2,7.9,r10_power_grid.rst
 r12,6bb559a,whole sign-off run: SIGNOFF PASS,82.2,0.0,149.6,0.0,12.0,0,0,3240,52.2,7.9,r12_signoff_pass.rst
+r13,6e8d7b0,final GDS and six sign-off checks (all pass),86.3,0.0,141.8,0.0,10.9,0,0,3239,52.2,8.3,r13_clock_rule.rst
