@@ -143,7 +143,7 @@ enable bit of ``CTRL`` as sampled when the lookup is accepted.
    * - Route to set 0, mode strict or feasible
      - fail
    * - Route to set 0, mode loose
-     - pass
+     - pass in A0, fail in A1
    * - Mode strict
      - pass if slot 0 of the set is not 0 and equals ``lkup_iif``
    * - Mode feasible
@@ -350,12 +350,21 @@ lookups and update writes. They are 48 bits wide, reset by ``rst_core_n``, wrap 
 ``IRQ_ENABLE`` are both set. In A1 it is also high one cycle after ``IRQ_STATUS.empty_set`` is set, which has no
 enable bit.
 
-In A1, ``IRQ_STATUS.empty_set`` is set by every lookup counted as an empty-set lookup, two ``clk_core`` edges
-after the edge that raises its ``vrd_valid``. Set 0 and a set with a non-zero slot never set it. Any accepted write
-to ``IRQ_STATUS`` clears it, whatever the data and strobes. The clear acts at both ``clk_core`` edges of the
-``clk_ctrl`` cycle after the accepting edge, and an event at the same edge wins, so an event at the first of those
-edges is cleared at the second. It is cleared and held clear by the core reset and kept through ``rst_ctrl_n``
-alone, after which ``irq`` rises again one ``clk_ctrl`` cycle after the reset ends. Software tells A1 from A0 by
+In A1, ``IRQ_STATUS.empty_set`` is set by every lookup counted as an empty-set lookup, at the second ``clk_core``
+edge after the edge that raises its ``vrd_valid``. Set 0 and a set with a non-zero slot never set it. The flag is a
+``clk_core`` register that the control side reads as a level: ``irq`` and read data take it at ``clk_ctrl`` edges,
+so ``irq`` is high from the first ``clk_ctrl`` edge after the flag is set, and falls at the first ``clk_ctrl`` edge
+after it is cleared.
+
+Any accepted write to ``IRQ_STATUS`` clears the flag, whatever the data and strobes, and also when a control reset
+then cuts its response. The clear acts at both ``clk_core`` edges of the ``clk_ctrl`` cycle after the accepting
+edge, and an event at the same edge wins, so an event at the first of those edges is cleared at the second. A read
+accepted at the same edge as such a write returns bits 1:0 as they were before the write and bit 2 as after it.
+
+The core reset clears the flag at the first ``clk_core`` edge after the one at which the reset takes effect, as it
+does every core register, and holds it clear while it lasts, so ``irq`` can stay high for up to two ``clk_ctrl``
+edges after the core reset takes effect. The flag is kept through ``rst_ctrl_n`` alone, and ``irq``, low during
+that reset, rises again at the first ``clk_ctrl`` edge after the reset ends. Software tells A1 from A0 by
 ``STATUS.revision``.
 
 Update commands

@@ -523,7 +523,8 @@ The flag follows these rules (interface notes, Register map).
      - set (the event wins), so only an event at the second edge of the clear outlives it; the empty-set counter
        still counts one at the first
    * - ``rst_core_n`` alone
-     - cleared from the edge at which the core reset takes effect, and held clear while it lasts
+     - cleared at the first ``clk_core`` edge after the one at which the core reset takes effect, as every core
+       register is, and held clear while the reset lasts
    * - ``rst_ctrl_n`` alone
      - kept; ``irq`` is low during the reset and rises again one ``clk_ctrl`` cycle after it ends
    * - both resets
