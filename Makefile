@@ -55,11 +55,17 @@ picture: $(FLOW_WORK)/finish.done
 	  $(PROJECT_DIR)/doc/images/layout.png $(PICTURE_WIDTH)
 
 # SUPPLY FEED POINTS
-# signoff/urpf_bumps.toml is generated here from the floorplan's grid and committed.
+# signoff/urpf_bumps.toml is generated here from the floorplan's grid and committed. Another alignment of the
+# chip's bumps (BUMP_OFFSET_X and BUMP_OFFSET_Y in um) goes to a file under build/ given as BUMP_TOML.
+BUMP_TOML ?= $(PROJECT_DIR)/signoff/urpf_bumps.toml
+BUMP_LOG ?= $(FLOW_WORK)/bumps.log
+BUMP_OFFSET_X ?= 0
+BUMP_OFFSET_Y ?= 0
 .PHONY: bumps
 bumps: $(FLOW_WORK)/floorplan.done
-	cd $(FLOW_RESULTS) && BUMP_DB=2_floorplan.odb BUMP_TOML=$(PROJECT_DIR)/signoff/urpf_bumps.toml \
-	  $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/bump_sources.tcl > $(FLOW_WORK)/bumps.log 2>&1
+	cd $(FLOW_RESULTS) && BUMP_DB=2_floorplan.odb BUMP_TOML=$(abspath $(BUMP_TOML)) \
+	  BUMP_OFFSET_X=$(BUMP_OFFSET_X) BUMP_OFFSET_Y=$(BUMP_OFFSET_Y) \
+	  $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/bump_sources.tcl > $(abspath $(BUMP_LOG)) 2>&1
 
 # FINAL LAYOUT CHECKS
 # SLVT share, final utilization and the setup slack kept at SS for the metal-only change.

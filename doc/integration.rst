@@ -108,9 +108,41 @@ two nets' bumps together stand 70.7 um apart, and a bump at that spacing is abou
 (about the area of a 35 um round pad) is what each bump lands on. The chip must give each bump at least that
 footprint on the block's M9. The footprint matters: with 16 um pads the VSS drop reads 3.5% and fails.
 
-The static drop inside the block, from the pads to the cells and macros, must stay within 3% of the supply, and
-reads 1.05% on VDD and 2.74% on VSS. A chip grid that feeds the block otherwise, or whose own drop to the bumps is not
-small, must share the 3% between the levels, since the drops add.
+The chip places eight instances under one array, so each instance sees the array at its own phase. Each instance
+must be placed so that, in the block's own coordinates, every bump centre lies at 25 or 75 um (modulo 100 um) in
+both x and y. That allows the alignment above and the three that a move of half a pitch in x, in y or in both
+gives, in which VDD and VSS trade places. A mirrored instance follows the same rule in its own coordinates.
+
+The static drop inside the block, from the pads to the cells and macros, must stay within 3% of the supply. It
+reads as follows in the four alignments.
+
+.. list-table:: Static drop at SS (sign-off, runs r12 and r14; macro power is an estimate)
+   :header-rows: 1
+
+   * - Array moved by
+     - VDD
+     - VSS
+   * - nothing (sign-off)
+     - 1.05%
+     - 2.74%
+   * - 50 um in x
+     - 2.74%
+     - 0.94%
+   * - 50 um in y
+     - 0.93%
+     - 2.68%
+   * - 50 um in x and y
+     - 2.74%
+     - 1.05%
+
+The alignment must be kept exactly. In every alignment one net has only four bumps over the block, and the SRAMs at
+the east edge lie 90.7 um past that net's last bump column. Nearly all of that drop builds up in the M8 straps that
+carry the current east, and M8 is already filled, so the grid has no room to absorb a move. Moving the second
+alignment by 3 um in x and in y reads 3.00% on VDD and fails. A move of 9 um west reads 3.21% on VSS, and a move
+that leaves one net a single row of bumps over the block reads 3.4% or more.
+
+A chip grid that feeds the block otherwise, or whose own drop to the bumps is not small, must share the 3% between
+the levels, since the drops add.
 
 Test
 ----

@@ -419,6 +419,9 @@ specification added (5 mW for the 2048x39, 4 mW for each 256x128 and 64x256, 3 m
 256x32). On the workload the block then draws 130 mW, 123 mW of it in the SRAMs, so each rail carries about 206 mA,
 and most of it enters the 20 macros. The feed points are the chip's bumps over the block, a staggered array of
 100 um pitch for each net, each bump landing on a pad of 30 um square (see *Ejea-uRPF integration notes*, Power).
+The chip holds eight instances under one array, so the grid must pass at every alignment that the chip may give
+an instance. These are the sign-off alignment and the three that a move of half a pitch in x, in y or in both
+gives, in which VDD and VSS trade places.
 
 .. list-table:: Supply straps (each entry is a VDD and VSS pair)
    :header-rows: 1
@@ -446,10 +449,11 @@ Every crossing of two straps of a net carries a via array, and the SRAM grid joi
 M8 to M9 arrays take cut pitches of 0.08 and 0.114 um, which the kit's cut spacing needs. The sizes follow from
 where the current has to go.
 
-* Feeds. Four VSS bumps and six VDD bumps stand over the die. Inside the array no point is more than 70.7 um from a
-  bump of each net, but the four SRAMs of column 8 lie 80 to 94 um from the nearest VSS bump. The east edge lies
-  90 um past the last VSS bump column, and 79 mA of VSS current is drawn in the last 75 um before it. VSS therefore
-  sets the grid.
+* Feeds. In every alignment one net has four bumps over the die, in columns at x = 75 and 175 um, and the other
+  has six (VSS and VDD at the sign-off alignment). Inside the array no point is more than 70.7 um from a bump of
+  each net, but the four SRAMs of column 8 lie 80 to 94 um from the nearest bump of the net with four. The east
+  edge lies 90.7 um past that net's last column, and 79 mA of its current is drawn in the last 75 um before it.
+  That net therefore sets the grid.
 * M8 and M9. Sign-off takes them at 0.401 ohm a square. The kit allows straps up to 2 um wide, but straps of 0.5 um
   or more need 0.5 to 1 um of spacing and narrower ones only 0.04 um, so 0.48 um straps give each net 46% of each
   layer, 0.87 ohm a square per net. M8 carries the east-west current and M9 the north-south. The 79 mA spread over
@@ -460,26 +464,44 @@ where the current has to go.
 * SRAMs. Sign-off lays each M4 rail's share of a macro's current, about 0.17 mA, at the middle of the rail, so M5
   crosses the rails every 1.08 um and the two-cut M4 to M5 vias (5.9 ohm) keep that step near 0.5 mV. M6 and M7
   over the macros carry east-west and north-south current where the macros leave the channels little metal. M6 is
-  twice as dense over the macros farther than 70.7 um from every VSS bump (column 8), which saves 0.25 mV there.
+  twice as dense over the macros farther than 70.7 um from every bump of the net with four (column 8, the same in
+  all four alignments), which saves 0.25 mV there.
 * Cells. The follow-pins of M1 and M2 together have about 28 ohm per um. A clock buffer at the end of a 4.5 um run
   beside a macro halo read 7 mV of its own, so core M5 straps, each with a via stack to every rail, stand every
   2.7 um.
 * Routing. Against the grid of run r09, the straps take 24% of the global router's capacity on M5, 15% on M6 and 35%
   on M7. M6, the busiest layer, stays at 14% use, and global routing ends with no overflow. Dense M6 over every SRAM,
   or over columns 7 and 8, overflowed beside the macros' pin edges, so it is kept to column 8.
+* Alignment. The drop of the net with four bumps grows faster than the distance from its last column to the east
+  edge. A move of 9 um west, which puts that column 99.7 um from the edge, reads 3.21%, and a move of 3 um in x
+  and y from the second alignment below reads 3.00%, so the chip must keep the four alignments exactly. In that
+  alignment M8 carries 60 of the 79 mA that cross x = 200 um, and it is filled. Doubling M6, the one horizontal
+  layer below it with room (core every 5.4 um, every SRAM at 1.08 um), lowered the worst drops by only 6%, took
+  23% of M6's routing resources and cost 11 ps of hold in the flow, so it was not kept (run r14).
 
-.. list-table:: Static drop at SS (sign-off, run r11; macro power is an estimate)
+.. list-table:: Static drop at SS by alignment (sign-off, runs r12 and r14; macro power is an estimate)
    :header-rows: 1
 
-   * - Rail
-     - Drop
+   * - Array moved by
+     - VDD
+     - VSS
      - Worst point
-   * - VDD
+   * - nothing (sign-off)
      - 6.6 mV (1.05%)
-     - ``clkbuf_leaf_83_clk_core`` (77.7, 103.4)
-   * - VSS
      - 17.2 mV (2.74%)
-     - ``u_set.u_bank1.u_macro`` (255.0, 38.1)
+     - ``u_set.u_bank1.u_macro`` (255.0, 38.1), VSS
+   * - 50 um in x
+     - 17.3 mV (2.74%)
+     - 5.9 mV (0.94%)
+     - ``u_leaf.u_bank2.u_macro`` (255.0, 168.0), VDD
+   * - 50 um in y
+     - 5.9 mV (0.93%)
+     - 16.9 mV (2.68%)
+     - ``u_leaf.u_bank2.u_macro`` (255.0, 167.7), VSS
+   * - 50 um in x and y
+     - 17.3 mV (2.74%)
+     - 6.6 mV (1.05%)
+     - ``u_set.u_bank1.u_macro`` (255.0, 38.4), VDD
 
 Test
 ----

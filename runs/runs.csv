@@ -12,3 +12,4 @@ r10,f0b4a76,final GDS and eight sign-off checks (hold fails),54.8,0.0,131.1,0.0,
 r11,6bb559a,final GDS and eleven sign-off checks (all pass),82.2,0.0,149.6,0.0,12.0,0,0,3240,52.2,7.9,r10_power_grid.rst
 r12,6bb559a,whole sign-off run: SIGNOFF PASS,82.2,0.0,149.6,0.0,12.0,0,0,3240,52.2,7.9,r12_signoff_pass.rst
 r13,6e8d7b0,final GDS and six sign-off checks (all pass),86.3,0.0,141.8,0.0,10.9,0,0,3239,52.2,8.3,r13_clock_rule.rst
+r14,6bb559a,sign-off ir check at ten bump alignments on the r12 layout (the four allowed pass; grid unchanged),not run,not run,not run,not run,not run,not run,not run,not run,not run,not run,r14_bump_alignment.rst
