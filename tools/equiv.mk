@@ -76,12 +76,18 @@ $(PLACED_NETLIST): $(PLACED_DEF) $(PROJECT_DIR)/checks/write_netlist.tcl
 # JOBS
 # A job runs in its own folder with every input one level below it. $(1) is the folder, $(2) the
 # reference, $(3) the constants held. The netlist is copied to $(1)/in/netlist.v beforehand.
+# EQUIV_REGISTER_MAP, where given, lists RTL registers that a layout change moved to another
+# cell (register, tab, instance); the synthesis register map in the hints then points at that cell.
 define equiv_job
 	mkdir -p $(1)/in
 	cp $(2) $(1)/in/reference.v
 	cp $(2).boxes $(1)/in/reference.v.boxes
 	rm -rf $(1)/in/stages
 	cp -r $(CHECKS_STAGES) $(1)/in/stages
+	$(if $(EQUIV_REGISTER_MAP),awk -F '\t' -v OFS='\t' 'NR == FNR { cell[$$1] = $$2; next } \
+	  $$2 == "kept" && ($$1 in cell) { $$3 = cell[$$1]; moved++ } { print } \
+	  END { if (moved != length(cell)) exit 1 }' $(EQUIV_REGISTER_MAP) $(CHECKS_STAGES)/ladder.txt \
+	  > $(1)/in/stages/ladder.txt || { echo "$(EQUIV_REGISTER_MAP) names a register that synthesis did not keep"; exit 1; })
 	sed -e "s|@TOP@|$(CHECKS_TOP)|" \
 	  -e "s|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBERTY))|" \
 	  -e "s|@CLOCKS@|$(call equiv_list,$(CHECKS_CLOCKS))|" \
