@@ -14,6 +14,31 @@ synth = "$a1/synth/urpf.v"
 def = "$a1/flow/results/asap7/urpf/base/6_final.def"
 gds = "$a1/flow/results/asap7/urpf/base/6_final.gds"
 
+# FROZEN
+# A1 rewires spares of A0's routed layout from V1 up: the cells, their places, the ports, the pins, the
+# outline, the clock tree and everything on M1 stay as A0 has them.
+[frozen]
+start = "$a0/results/asap7/urpf/base/6_final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1"]
+
+# GOALS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # MODES
 [[mode]]
 name = "func"
