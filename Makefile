@@ -86,16 +86,19 @@ final-check-selftest:
 
 # SIGN-OFF
 # The whole flow from a clean build folder to GDS, the sign-off command, and the project's own checks of
-# what it does not measure. Every step runs; the target fails if any failed.
+# what it does not measure, for A0 and then for A1 made on that layout. Every step runs; the target fails if
+# any failed.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 SIGNOFF_OWN = reset-sim-rtl reset-sim-final reset-selftest scan-shift-final scan-selftest equiv-selftest \
-	floorplan-check clock-tree-final final-check final-check-selftest views views-selftest
+	floorplan-check clock-tree-final final-check final-check-selftest views views-selftest hold-report
+A1_OWN = a1-equiv a1-equiv-selftest a1-xor a1-xor-selftest a1-reset-sim a1-scan-shift a1-final-check \
+	a1-views
 
 signoff:
-	rm -rf $(FLOW_WORK) $(CHECKS_DIR)
+	rm -rf $(FLOW_WORK) $(CHECKS_DIR) $(A1_WORK) $(A1_VIEWS_DIR)
 	$(MAKE) --no-print-directory gds
 	@failed=0; \
-	for step in signoff-run $(SIGNOFF_OWN); do \
+	for step in signoff-run $(SIGNOFF_OWN) a1-signoff-run $(A1_OWN); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \
 	done; \
@@ -103,6 +106,19 @@ signoff:
 
 signoff-run: $(FLOW_WORK)/gds.done
 	signoff run $(SIGNOFF_CONFIG)
+
+# WORST HOLD ENDPOINTS
+# By class and by port group, at FF with sign-off's own FF parasitics, so after signoff-run.
+HOLD_SPEF ?= $(PROJECT_DIR)/build/signoff/urpf/parasitics/FF.spef
+.PHONY: hold-report
+hold-report: $(FLOW_WORK)/gds.done
+	@for mode in func shift; do \
+	  cd $(FLOW_RESULTS) && HOLD_DB=6_final.odb HOLD_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc HOLD_SPEF=$(HOLD_SPEF) \
+	    HOLD_COUNT=20 $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/report_hold.tcl > $(FLOW_WORK)/hold_$$mode.txt 2>&1 \
+	    || { tail -n 5 $(FLOW_WORK)/hold_$$mode.txt; exit 1; }; \
+	  grep -q '^HOLD REPORT DONE' $(FLOW_WORK)/hold_$$mode.txt || exit 1; \
+	  echo "hold-report $$mode:"; sed -n '/^class/,/^HOLD REPORT/p;/^group/,/^PORT GROUPS/p' $(FLOW_WORK)/hold_$$mode.txt; \
+	done
 
 reset-sim-final: $(FLOW_WORK)/gds.done
 	$(MAKE) --no-print-directory reset-sim-netlist NETLIST=$(FINAL_NETLIST)
@@ -112,3 +128,27 @@ scan-shift-final: $(FLOW_WORK)/gds.done
 
 clock-tree-final: $(FLOW_WORK)/gds.done
 	$(MAKE) --no-print-directory clock-tree-check CLOCK_TREE_STAGE=finish
+
+# A1 SIGN-OFF AND OWN CHECKS
+# The same checks as A0's, on the A1 layout, in folders of their own. The abstract must equal A0's.
+A1_VIEWS_DIR = $(PROJECT_DIR)/build/views-a1
+A1_OWN_CHECKS = $(A1_WORK)/checks-own
+A1_FINAL = $(A1_FLOW)/results/asap7/urpf/base
+
+.PHONY: a1-signoff-run a1-reset-sim a1-scan-shift a1-final-check a1-views
+a1-signoff-run: a1
+	signoff run signoff/urpf_a1.toml
+
+a1-reset-sim: a1
+	$(MAKE) --no-print-directory reset-sim-rtl reset-sim-netlist RTL_FILES='$(A1_RTL_FILES)' \
+	  NETLIST=$(A1_FINAL)/6_final.v CHECKS_DIR=$(A1_OWN_CHECKS)
+
+a1-scan-shift: a1
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(A1_FINAL)/6_final.v CHECKS_DIR=$(A1_OWN_CHECKS)
+
+a1-final-check: a1
+	$(MAKE) --no-print-directory final-check FLOW_WORK=$(A1_FLOW)
+
+a1-views: a1
+	$(MAKE) --no-print-directory views FLOW_WORK=$(A1_FLOW) VIEWS_DIR=$(A1_VIEWS_DIR) VIEWS_LAYOUT=$(A1_FLOW)/gds.done
+	cmp $(VIEWS_DIR)/urpf.lef $(A1_VIEWS_DIR)/urpf.lef && echo "a1-views: the A1 abstract equals A0's"

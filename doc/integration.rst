@@ -94,6 +94,31 @@ end gated by ``scan_en``, which is static there), so the chip's constraints need
 appear in the models as setup checks against their own clock, from the bound that the block's SDC puts on them. In scan shift both clocks run at
 100 MHz and every port has 3 ns.
 
+Flat timing at the chip usually reads a few ps of hold worse than the block alone. The block leaves the margins
+below at its inputs, at FF with the budgets above (run r16). Internal paths keep at least 16.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Hold margin at FF
+     - Worst endpoint
+   * - ``scan_in``, ``scan_en``
+     - 10.4 ps
+     - ``scan_in[9]`` to a spare flop's scan input
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_bready``
+     - 16.2 ps
+     - ``s_axi_wdata[25]``
+   * - ``lkup_*``
+     - 16.7 ps
+     - ``lkup_addr[110]``
+   * - ``s_axi_ar*``, ``s_axi_rready``
+     - 21.4 ps
+     - ``s_axi_araddr[7]``
+   * - ``rst_core_n``, ``rst_ctrl_n``
+     - not timed for hold
+     - the synchronizers' first stages
+
 Power
 -----
 
