@@ -56,6 +56,22 @@ if {$rank == 0} {
   puts "HOLD REPORT FAIL: no path"
   exit 1
 }
+
+# WORST BY CLASS
+# Over the worst endpoints of every class, one path each.
+set worst {}
+foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack] {
+  set class [path_class $path]
+  if {![dict exists $worst $class]} {
+    dict set worst $class [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+puts "class\tworst_slack_ps\tstartpoint\tendpoint"
+dict for {class entry} $worst {
+  lassign $entry slack start end
+  puts [format "%s\t%.1f\t%s\t%s" $class $slack $start $end]
+}
 puts "HOLD REPORT DONE: $rank paths"
 
 # PORT GROUPS
