@@ -362,8 +362,8 @@ edge, and an event at the same edge wins, so an event at the first of those edge
 accepted at the same edge as such a write returns bits 1:0 as they were before the write and bit 2 as after it.
 
 The core reset clears the flag at the first ``clk_core`` edge after the one at which the reset takes effect, as it
-does every core register, and holds it clear while it lasts, so ``irq`` can stay high for up to two ``clk_ctrl``
-edges after the core reset takes effect. The flag is kept through ``rst_ctrl_n`` alone, and ``irq``, low during
+does every core register, and holds it clear while it lasts. ``irq`` then falls at the first ``clk_ctrl`` edge
+after that clearing edge. The flag is kept through ``rst_ctrl_n`` alone, and ``irq``, low during
 that reset, rises again at the first ``clk_ctrl`` edge after the reset ends. Software tells A1 from A0 by
 ``STATUS.revision``.
 
