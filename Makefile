@@ -9,14 +9,15 @@ include tb/bench.mk
 include tools/checks.mk
 include eco/a1.mk
 
-.PHONY: all ci ci-function ci-early ci-equiv ci-reset signoff signoff-run signoff-own
+.PHONY: all ci ci-function ci-a1 ci-early ci-equiv ci-reset signoff signoff-run signoff-own
 
 all: place
 
 # LANDING CHECKS
-# Function (lock, design, bench, coverage, mutants), the flow through placement, the equivalence of the placed
-# netlist, the early sign-off of the placed design, the floorplan rules and the reset simulation.
-CI_STEPS = ci-function place ci-equiv ci-early floorplan-check ci-reset
+# Function (lock, design, bench, coverage, mutants), the A1 patch and bench, the flow through placement, the
+# equivalence of the placed netlist, the early sign-off of the placed design, the floorplan rules and the reset
+# simulation.
+CI_STEPS = ci-function ci-a1 place ci-equiv ci-early floorplan-check ci-reset
 
 ci:
 	@passed=0; failed=0; \
@@ -30,6 +31,10 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+# The A1 patch must apply, and the A1 bench must pass on the patched copy.
+ci-a1: a1-rtl
+	signoff run signoff/urpf_a1.toml --only design,bench --out $(A1_WORK)/signoff-function
 
 ci-equiv: $(FLOW_WORK)/place.done
 	$(MAKE) --no-print-directory equiv-placed PLACED_DEF=$(PLACED_DEF)
