@@ -37,8 +37,10 @@ test or run has not been made yet.
      - high
      - A ``clk_core`` spare flop beside the counters, set from their registered event, cleared by the control
        strobe and by the core reset through D.
-     - A1 bench run and A1 four-state reset run (open); A0 counters on isolated events of both phases (bench run
-       corners).
+     - A1 bench runs a1_flag and a1_reset_core, a1_reset_ctrl, a1_reset_both on the patched RTL, and the same
+       runs seen to fail on A0; four-state reset simulation and scan shift of the A1 netlist; equivalence of the
+       A1 layout with the patched RTL; A1 sign-off (runs r15 and r17). A0 counters on isolated events of both
+       phases (bench run corners).
    * - R5
      - The spare clusters named a MUX2, which the kit lacks.
      - low
@@ -89,3 +91,11 @@ test or run has not been made yet.
      - medium
      - A strip of rows between columns 6 and 7 for spare clusters.
      - Floorplan check: every core point within 26.5 um of a cluster in r04.
+   * - C1
+     - The plan put the clock trunk on M6 and M7 under a double-spacing rule, but no flow script set either, and
+       only 9 of the 82 nets above the leaf buffers had a rule (the tree builder's own, narrower one).
+     - medium
+     - The clock stage creates the rule at twice each layer's spacing, assigns it to every root, trunk and
+       branch net and keeps those nets on M6 and M7 (plan, Clocks).
+     - Clock-tree check, which reports rule and layers by level and fails on a net without the rule (bad case
+       in tests/cases); runs r13 and r16.
