@@ -1,5 +1,6 @@
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 include $(PROJECT_DIR)/tools/tools.mk
 
 # RUN FOLDERS
