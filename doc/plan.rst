@@ -564,3 +564,31 @@ A0 prepares for both as follows.
   of the verdict output registers and of the interrupt and read-data registers.
 * The A0 layout keeps at least 300 ps of setup slack at SS on the D inputs of ``vrd_pass``, the interrupt register
   and the read-data register, which is what a trip through two spare gates costs.
+
+A1 as built (runs r15 and r17) uses 13 spare cells of five clusters, and every term is built from the registers'
+QN outputs, since every flop of the design has only QN. Nothing is added, moved or resized, and no wire is drawn on
+M1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cluster cells
+     - Next state built
+   * - ``vrd_pass``
+     - AO22
+     - ``D & ~null_route | D & ~mode[1]``
+   * - empty-set flag
+     - INV, NAND2, NOR2, AO22, scan flop on a ``clk_core`` leaf
+     - ``event & ~core_rst | flag & ~clear & ~core_rst``
+   * - interrupt register
+     - INV, NOR2, AO22
+     - ``D | flag & ~ctrl_rst``
+   * - read data bit 2
+     - NOR2, AO22
+     - ``D | read_irq_status & read_step & flag & ~ctrl_rst``
+   * - read data bit 8
+     - NOR2, AO22
+     - ``D | read_status & read_step & ~ctrl_rst``
+
+The A1 endpoints keep at least 394 ps of setup at SS after the change.

@@ -5,50 +5,75 @@ Ejea-uRPF is the unicast reverse-path-forwarding check engine of a service-provi
 in 20 single-port SRAM macros, and returns a pass or fail verdict 25 cycles later. Software programs the tables,
 reads the counters and takes the interrupt over AXI4-Lite at 500 MHz. The block is hardened flat in ASAP7.
 
-![Routed layout](doc/images/layout.png)
+![Routed layout: cells in grey, macros by table, clock wires by layer](doc/images/layout.png)
 
-The picture is the routed layout of run r08 (make picture); the grid above M7 was made denser in run r11.
+The picture (make picture) is the routed A0 layout of run r16, drawn without the supply grid and the signal
+wires: standard cells in grey, the 20 SRAM macros framed and named by table, and the clock tree's wires coloured by
+layer (M4 blue, M5 red, M6 green, M7 orange). A1 differs from it only in a few wires from V1 up.
+
+## Release 1.0
+
+Release 1.0 ships two revisions of one layout. A0 is the base layout. A1 is a metal-only stepping of it in which
+a loose lookup that ends on the null-route set fails, a sticky empty-set flag raises the interrupt, and
+`STATUS` bit 8 reads 1 (see the interface notes for the register map of each revision). Both give SIGNOFF PASS with
+an empty pending list, and `signoff run --release` passes for both configurations.
 
 ## Targets and results
 
-A0 is signed off: `signoff run signoff/urpf.toml` gives SIGNOFF PASS on the routed layout of commit 6bb559a
-(run r12), with an empty pending list, and the project's own checks pass on the same layout. Figures come from that
-run unless the row says otherwise.
+Figures come from the sign-off runs recorded in runs/signoff.csv (A0: run r16 on the flow of commit ed2c874; A1:
+run r17, made from that layout) and from the project's own checks on the same layouts, unless the row says
+otherwise.
 
-| Target | Specification | Result | Source |
-|---|---|---|---|
-| Lookup rate | 1,000 M/s | 1,000 M/s | bench, workload run |
-| Latency, request to verdict | at most 38 cycles | 25 cycles | bench, every run |
-| Setup at SS, both modes | 0 ps slack | +82.2 ps | sign-off |
-| Hold at FF, SS and TT, both modes | 0 ps slack | +12.0 ps | sign-off |
-| Clock insertion at SS with derate | at most 350 ps | 265 ps (clk_core), 263 ps (clk_ctrl) | clock-tree check |
-| Clock skew | at most 80 ps | 17.9 ps over both clocks | clock-tree check |
-| Port registers from mean arrival | within 35 ps (plan) | 7.6 ps | clock-tree check |
-| SLVT share | at most 32% of cells | 7.9% | final check |
-| Utilization | 52% at the start | 51.9% placed, 52.2% routed | floorplan and final checks |
-| Aspect ratio | about 1.4:1 | 261.36 x 187.92 um core, 1.39:1 | floorplan check |
-| Signal layers | M2 to M7 | M2 to M7 | sign-off routing |
-| Static IR drop per rail | at most 3% | 1.05% VDD, 2.74% VSS | sign-off |
-| Scan chains | at most 600 flops | 16 chains, at most 270 | scan shift simulation |
-| Spare cells | at least 2% of cell area, 30 um cover | 2.28%, 26.5 um | floorplan check (r04 placement) |
-| Setup kept for A1 | at least 300 ps | 505 ps (read data), 677 ps (vrd_pass) | final check |
-| Power on the workload | (no limit) | 130 mW, 123 mW of it in the SRAMs | sign-off |
-| Cells | about 48,000 (estimate) | 15,637 synthesized, 19,994 routed | sign-off, final check |
+| Target | Specification | A0 | A1 | Source |
+|---|---|---|---|---|
+| Lookup rate | 1,000 M/s | 1,000 M/s | 1,000 M/s | bench, workload run |
+| Latency, request to verdict | at most 38 cycles | 25 cycles | 25 cycles | bench, every run |
+| Setup at SS, both modes | 0 ps slack | +86.3 ps | +86.3 ps | sign-off |
+| Hold at FF, SS and TT, both modes | 0 ps slack | +10.9 ps | +10.6 ps | sign-off |
+| Clock insertion at SS with derate | at most 350 ps | 265 ps | 265 ps (tree frozen) | clock-tree check |
+| Clock skew | at most 80 ps | 17.4 ps over both clocks | unchanged | clock-tree check, sign-off frozen |
+| Port registers from mean arrival | within 35 ps (plan) | 6.7 ps | unchanged | clock-tree check |
+| Clock nets above the leaves with the double-spacing rule | all | 82 of 82 | unchanged | clock-tree check |
+| SLVT share | at most 32% of cells | 8.3% | 8.3% | final check |
+| Utilization | 52% at the start | 51.9% placed, 52.2% routed | 52.2% | floorplan and final checks |
+| Die area (outline fixed at RTL freeze) | 50,500 to 51,100 um2 | 51,074 um2 | 51,074 um2 | sign-off goals |
+| Signal layers | M2 to M7 | M2 to M7 | M2 to M7, no M1 wire | sign-off routing, layout XOR |
+| Static IR drop per rail | at most 3% | 1.05% VDD, 2.74% VSS | 1.05%, 2.74% | sign-off |
+| Scan chains | at most 600 flops | 16 chains, at most 270 | same chains | scan shift simulation |
+| Spare cells | at least 2% of cell area, 30 um cover | 2.32%, 26.5 um | 13 spares used | final check on the routed layout |
+| Setup kept at the A1 endpoints | at least 300 ps | 509 ps (read data) | 394 ps after the change | final check, ECO report |
+| Cells added, removed, resized, moved by A1 | 0 | | 0, 0, 0, 0 | sign-off frozen and goals |
+| Power on the workload | (no limit) | 130 mW, 123 mW in the SRAMs | 130 mW | sign-off |
+| Cells | about 48,000 (estimate) | 15,637 synthesized, 19,993 routed | 15,668 synthesized | sign-off |
 
 The IR and power figures are estimates, since the SRAM macros have only a typical view and their power is the
-specification's figure plus that view's. They also assume that the chip's bumps land on 30 um pads over the block
-(see the integration notes, Power).
+specification's figure plus that view's. The IR figures also assume that the chip's bumps land on 30 um pads over
+the block, at one of four alignments that the integration notes give (Power); all four read within 3% (run r14).
 
 ## Status
 
-Closed: the specification, RTL (frozen at commit a85dd22), reference model and testbench; the whole A0 sign-off
-(function, logic, timing in both modes at SS, TT and FF, layout, power and IR, DRC and LVS); the project's
-floorplan, clock-tree, scan shift, reset, final and views checks; the hand-off views.
+Closed, with `make signoff` from an empty build folder giving SIGNOFF PASS for A0 and A1 and every own check
+passing:
 
-`make signoff` from an empty build folder, on commit c69c4bd, rebuilt the layout, gave SIGNOFF PASS with the
-recorded figures matched, and passed every one of the project's own checks, each bad case failing as it should.
+- A0: specification, RTL (frozen at commit a85dd22), reference model and bench; the clock stage with its
+  routing rule and layers (r13); the hold endpoints by class and the port groups' margins (r16); the spares
+  measured on the routed layout; the write-bus fault that the bench's assertion catches; the IR drop at four bump
+  alignments (r14).
+- A1: specification, RTL patch (eco/a1.patch), the A1 bench runs (passing on A1 and failing on A0), mutants on
+  the patched RTL, the metal change as make stages on A0's routed database, equivalence of the A1 layout with the
+  patched RTL, the four-state reset simulation and scan shift of the A1 netlist, the A1 sign-off with its frozen
+  table, the layout XOR (differences from V1 up only) and the hand-off views of both revisions (the abstracts
+  are the same file).
 
-Open: the A1 metal change (ECO script, patched RTL and its tests, A1 sign-off and the layout XOR) is not started.
+Open and known weaknesses:
+
+- The sign-off frozen check counts a V1 cut with its M1 pad as M1, so the 32 nets that the A1 change rewired
+  are listed under its exceptions with that reason; the layout XOR, which finds the M1 mask unchanged, covers M1.
+- The IR pass holds only at the four bump alignments; a move of a few um off them reads over 3% (r14).
+- Global route leaves one unit of overflow on M3 in the A0 build with eight threads, which the detailed router
+  resolves with no violation (r16).
+- One mutant survives in both configurations (a level's valid register without reset), which no output can show
+  under the specification's minimum reset length.
 
 The block is hardened as one flat level, so sign-off times it whole and the project has no script of its own for
 flat timing across a hierarchy.
@@ -62,11 +87,13 @@ lists with their versions.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, the project's test command: function in sign-off (lock, design, bench, coverage, mutants), the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the reset simulation, in about eight minutes |
+| `make ci` | The landing checks, the project's test command: function in sign-off (lock, design, bench, coverage, mutants), the A1 patch and bench, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the reset simulation, in under ten minutes |
 | `make bench` | Every bench run in Verilator, in the four-state simulator, and from a random start state |
 | `make equiv-synth`, `make equiv-placed` | Equivalence of a netlist with the RTL |
 | `make synth` ... `make gds` | The flow by stage, under `build/flow`, each stage restarting from the one that changed |
-| `make signoff` | A clean rebuild to GDS, the whole sign-off run and the project's own checks |
+| `make signoff` | A clean rebuild of A0 to GDS, its sign-off run and own checks, then A1 made on it with its sign-off run and own checks (about an hour) |
+| `make a1` ... `make a1-signoff` | The A1 RTL copy, its synthesis, the metal change, its GDS, and its checks |
+| `make bench-a1`, `make bench-a1-on-a0` | The A1 bench runs on A1, and the same runs seen to fail on A0 |
 | `make floorplan-check`, `make clock-tree-check`, `make final-check`, `make reset-sim`, `make scan-shift` | The project's own checks of what sign-off does not measure, each with a bad case that must fail |
 
 `build/` may be a link to a cache folder; a clean clone makes a plain one.
