@@ -154,7 +154,13 @@ a1-scan-shift: a1
 a1-final-check: a1
 	$(MAKE) --no-print-directory final-check FLOW_WORK=$(A1_FLOW)
 
-# The flow's own stage targets must not be reached from here, so the A1 results folder is given alone.
-a1-views: a1
-	$(MAKE) --no-print-directory views FLOW_RESULTS=$(A1_FINAL) VIEWS_DIR=$(A1_VIEWS_DIR) VIEWS_LAYOUT=$(A1_FLOW)/gds.done
+# make views builds both revisions' views. The flow's own stage targets must not be reached from the A1 views,
+# so the A1 results folder is given alone.
+ifndef A1_VIEWS_ONLY
+views: a1-views
+endif
+
+a1-views: a1 $(VIEWS_DIR)/urpf.lef
+	$(MAKE) --no-print-directory views A1_VIEWS_ONLY=1 FLOW_RESULTS=$(A1_FINAL) VIEWS_DIR=$(A1_VIEWS_DIR) \
+	  VIEWS_LAYOUT=$(A1_FLOW)/gds.done
 	cmp $(VIEWS_DIR)/urpf.lef $(A1_VIEWS_DIR)/urpf.lef && echo "a1-views: the A1 abstract equals A0's"

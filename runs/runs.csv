@@ -13,3 +13,6 @@ r11,6bb559a,final GDS and eleven sign-off checks (all pass),82.2,0.0,149.6,0.0,1
 r12,6bb559a,whole sign-off run: SIGNOFF PASS,82.2,0.0,149.6,0.0,12.0,0,0,3240,52.2,7.9,r12_signoff_pass.rst
 r13,6e8d7b0,final GDS and six sign-off checks (all pass),86.3,0.0,141.8,0.0,10.9,0,0,3239,52.2,8.3,r13_clock_rule.rst
 r14,6bb559a,sign-off ir check at ten bump alignments on the r12 layout (the four allowed pass; grid unchanged),not run,not run,not run,not run,not run,not run,not run,not run,not run,not run,r14_bump_alignment.rst
+r15,fb2949a (A1 patch),A1 metal change on the r12 layout and A1 sign-off (frozen M1 and bench fail),82.2,0.0,149.6,0.0,12.0,not run,0,3240,52.2,7.9,r15_a1_eco.rst
+r16,ed2c874,A0 whole sign-off run with the clock rule: SIGNOFF PASS,86.3,0.0,141.8,0.0,10.9,1 (M3),0,3239,52.2,8.3,r16_a0_closure.rst
+r17,ed2c874 (A1 patch),A1 whole sign-off run on the r16 layout: SIGNOFF PASS,86.3,0.0,141.8,0.0,10.6,not run,0,3239,52.2,8.3,r17_a1_signoff.rst

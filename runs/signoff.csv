@@ -1,17 +1,33 @@
 name,figure,value
 urpf,bench_latency_cycles,25
 urpf,bench_lookup_mps,1000
-urpf,cell_area_um2,3031.12
+urpf,cell_area_um2,3030.54
 urpf,core_area_um2,49114.8
 urpf,die_area_um2,51074.3
 urpf,excepted_endpoints,4056
 urpf,exceptions,12
-urpf,hold_slack_ns,0.011955
+urpf,hold_slack_ns,0.010931
 urpf,max_delays_ns,1
 urpf,multicycles,4
 urpf,period_ns,1
-urpf,power_mw,130.437
-urpf,setup_slack_ns,0.082179
+urpf,power_mw,130.443
+urpf,setup_slack_ns,0.08628
 urpf,synth_cells,15637
 urpf,timed_endpoints,25333
-urpf,wire_length_um,230238
+urpf,wire_length_um,230376
+urpf_a1,bench_latency_cycles,25
+urpf_a1,bench_lookup_mps,1000
+urpf_a1,cell_area_um2,3030.54
+urpf_a1,core_area_um2,49114.8
+urpf_a1,die_area_um2,51074.3
+urpf_a1,excepted_endpoints,4056
+urpf_a1,exceptions,12
+urpf_a1,hold_slack_ns,0.010598
+urpf_a1,max_delays_ns,1
+urpf_a1,multicycles,4
+urpf_a1,period_ns,1
+urpf_a1,power_mw,130.444
+urpf_a1,setup_slack_ns,0.086289
+urpf_a1,synth_cells,15668
+urpf_a1,timed_endpoints,25335
+urpf_a1,wire_length_um,231025
