@@ -7,7 +7,8 @@ integration needs beyond the port list of *Ejea-uRPF interface*.
 Views
 -----
 
-``make views`` builds the hand-off views from the routed layout under ``build/views`` and checks them: the LEF
+``make views`` builds the hand-off views of A0 under ``build/views`` and of A1 under ``build/views-a1``, and checks
+them: the LEF
 reads back with every port, each Liberty file has every port and an arc from ``clk_core`` to ``vrd_valid``, and the
 fast model's clock-to-output is below the slow one's. The abstract blocks M1 to M7 and gives VDD and VSS as pins on
 the M8 and M9 straps, where the chip's grid joins them.
@@ -30,6 +31,35 @@ the M8 and M9 straps, where the chip's grid joins them.
        extraction rules
    * - SDC, one file for each mode
      - the constraints that the block was closed to
+
+Revisions
+---------
+
+A0 and A1 are one layout, and A1 changes only wires and vias from V1 up, so both revisions share one abstract
+(``make views`` compares the two LEF files and finds them equal), one floorplan slot and one pin map. Their timing
+models differ only inside the block. For the chip the differences are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - A1
+   * - Loose lookup that ends on set 0
+     - passes
+     - fails
+   * - ``IRQ_STATUS`` bit 2, ``empty_set``
+     - reads 0
+     - sticky flag of empty-set lookups, cleared by any write to ``IRQ_STATUS``
+   * - ``irq`` causes
+     - ``update_done`` and ``update_error``, each under its ``IRQ_ENABLE`` bit
+     - the same, and ``empty_set``, which has no enable bit
+   * - ``STATUS`` bit 8, ``revision``
+     - 0
+     - 1
+
+Software reads ``STATUS.revision`` to tell the revisions apart. A driver that serves both should clear
+``IRQ_STATUS`` with a write of ``0x7`` and treat bit 2 as a cause only where ``revision`` is 1.
 
 Pins and placement
 ------------------
