@@ -36,8 +36,8 @@ Revisions
 ---------
 
 A0 and A1 are one layout, and A1 changes only wires and vias from V1 up, so both revisions share one abstract
-(``make views`` compares the two LEF files and finds them equal), one floorplan slot and one pin map. Their timing
-models differ only inside the block. For the chip the differences are these.
+(``make views`` compares the two LEF files and finds them equal), one floorplan slot and one pin map. Each has
+its own timing models, netlist and parasitics, written from its own layout. For the chip the differences are these.
 
 .. list-table::
    :header-rows: 1
