@@ -72,6 +72,8 @@ Open and known weaknesses:
 - The IR pass holds only at the four bump alignments; a move of a few um off them reads over 3% (r14).
 - Global route leaves one unit of overflow on M3 in the A0 build with eight threads, which the detailed router
   resolves with no violation (r16).
+- Sign-off's routing check holds the clock nets to the LEF's spacing rather than to their double-spacing rule
+  (it says so in a note); the clock-tree check reports the rule on every net above the leaves.
 - One mutant survives in both configurations (a level's valid register without reset), which no output can show
   under the specification's minimum reset length.
 
