@@ -96,7 +96,7 @@ final-check-selftest:
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 SIGNOFF_OWN = reset-sim-rtl reset-sim-final reset-selftest scan-shift-final scan-selftest equiv-selftest \
 	floorplan-check clock-tree-final final-check final-check-selftest views views-selftest hold-report
-A1_OWN = a1-equiv a1-equiv-selftest a1-xor a1-xor-selftest a1-reset-sim a1-scan-shift a1-final-check \
+A1_OWN = bench-a1-on-a0 a1-equiv a1-equiv-selftest a1-xor a1-xor-selftest a1-reset-sim a1-scan-shift a1-final-check \
 	a1-views
 
 signoff:

@@ -56,6 +56,10 @@ Own checks on A1
 * Views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode pass their check, and the A1 abstract
   is the same file as A0's.
 
+``signoff run --release`` then passed for both configurations on the same layouts (commit f46b81b), and
+``make signoff`` from an empty build folder on commit 4f6e866 rebuilt A0 and A1 and ended with
+``signoff: 0 steps failed``, SIGNOFF PASS for ``urpf`` and ``urpf_a1`` among them.
+
 Not run on A1: the clock-tree check, since the frozen table keeps the tree's cells, places and sinks.
 
 On the way, the first run of the A1 views named the A1 run folder as the flow's own, so the flow rebuilt A0 there

@@ -52,8 +52,10 @@ the block, at one of four alignments that the integration notes give (Power); al
 
 ## Status
 
-Closed, with `make signoff` from an empty build folder giving SIGNOFF PASS for A0 and A1 and every own check
-passing:
+Closed. `make signoff` from an empty build folder on commit 4f6e866 rebuilt A0 and A1 and gave SIGNOFF PASS for
+both (the recorded figures matched), and every own check passed with each bad case failing; the A1 runs were seen
+to fail on A0 (make bench-a1-on-a0, since added to make signoff). `signoff run --release` passed for
+signoff/urpf.toml and signoff/urpf_a1.toml on the same layouts (commit f46b81b). Closed in detail:
 
 - A0: specification, RTL (frozen at commit a85dd22), reference model and bench; the clock stage with its
   routing rule and layers (r13); the hold endpoints by class and the port groups' margins (r16); the spares
