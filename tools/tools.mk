@@ -7,7 +7,7 @@ LAYOUT_THREADS ?= 8
 LAYOUT_EXE := $(shell command -v laypnr)
 LAYOUT_SCRIPT = TMPDIR=/tmp $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_init -exit
 LAYOUT_FLOW = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
 	NUM_CORES=$(LAYOUT_THREADS) \
