@@ -50,6 +50,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # The core edges fall on a 2.16 um grid, the common step of the rows (0.27)
 # and of the M4 tracks (0.048), so that macros flush with the core stay on both.
 set step 2.16
+if {[info exists env(CORE_SIZE)] && $env(CORE_SIZE) ne ""} {
+  lassign $env(CORE_SIZE) width height
+}
 set width [expr {round($width / $step) * $step}]
 set height [expr {round($height / $step) * $step}]
 set margin $step

@@ -7,7 +7,8 @@ include $(PROJECT_DIR)/tools/tools.mk
 FLOW_WORK ?= $(PROJECT_DIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/urpf/base
 FLOW_NETLIST = $(FLOW_WORK)/synth/urpf.v
-FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+FLOW_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
+FLOW_CONFIG ?= $(PROJECT_DIR)/flow/config.mk
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
 
 # The platform sets its own list, so the flow's list is given on make's command line.
@@ -17,7 +18,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # SYNTHESIS
 synth: $(FLOW_WORK)/synth.done
-$(FLOW_WORK)/synth.done: $(addprefix $(PROJECT_DIR)/,$(RTL_FILES)) $(PROJECT_DIR)/tools/synth.tcl $(FLOW_SDC) $(PROJECT_DIR)/flow/config.mk
+$(FLOW_WORK)/synth.done: $(addprefix $(PROJECT_DIR)/,$(RTL_FILES)) $(PROJECT_DIR)/tools/synth.tcl $(FLOW_SDC) $(FLOW_CONFIG)
 	mkdir -p $(FLOW_WORK)/synth $(FLOW_RESULTS)
 	cd $(PROJECT_DIR) && $(SYNTHESIS) $(FLOW_WORK)/synth $(FLOW_SDC) $(SYNTH_THREADS) $(RTL_FILES) > $(FLOW_WORK)/synth/synth.log 2>&1
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -26,13 +27,15 @@ $(FLOW_WORK)/synth.done: $(addprefix $(PROJECT_DIR)/,$(RTL_FILES)) $(PROJECT_DIR
 	touch $@
 
 # FLOORPLAN
-# Starting utilization counts cells, spares, taps and macros over the core.
+# Starting utilization counts cells, spares, taps and macros over the core. CORE_SIZE (width and height in um)
+# sets the core instead.
 CORE_UTILIZATION_TARGET ?= 52
 CORE_ASPECT ?= 1.4
-FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk core_size.tcl scan_swap.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl pdn_vias.tcl)
+CORE_SIZE ?=
+FLOORPLAN_SCRIPTS = $(sort $(FLOW_CONFIG) $(PROJECT_DIR)/flow/config.mk) $(addprefix $(PROJECT_DIR)/flow/,core_size.tcl scan_swap.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl pdn_vias.tcl)
 floorplan: $(FLOW_WORK)/floorplan.done
 $(FLOW_WORK)/floorplan.done: $(FLOW_WORK)/synth.done $(FLOORPLAN_SCRIPTS)
-	cd $(FLOW_RESULTS) && CORE_UTILIZATION_TARGET=$(CORE_UTILIZATION_TARGET) CORE_ASPECT=$(CORE_ASPECT) \
+	cd $(FLOW_RESULTS) && CORE_UTILIZATION_TARGET=$(CORE_UTILIZATION_TARGET) CORE_ASPECT=$(CORE_ASPECT) CORE_SIZE='$(CORE_SIZE)' \
 	  $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/core_size.tcl > $(FLOW_WORK)/core_size.log 2>&1
 	cp $(FLOW_RESULTS)/core_area.mk $(FLOW_WORK)/core_area.mk
 	$(LAYOUT_FLOW) do-floorplan
@@ -55,7 +58,7 @@ define stage_report
 endef
 
 # CLOCK TREE
-CTS_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config_cts.mk clock_tree.tcl)
+CTS_SCRIPTS = $(FLOW_CONFIG) $(addprefix $(PROJECT_DIR)/flow/,config_cts.mk clock_tree.tcl)
 cts: $(FLOW_WORK)/cts.done
 $(FLOW_WORK)/cts.done: $(FLOW_WORK)/place.done $(CTS_SCRIPTS) $(FLOW_SDC)
 	$(LAYOUT_FLOW) do-cts

@@ -48,9 +48,15 @@ $(VIEWS_DIR)/urpf_%.lib: $(VIEWS_LAYOUT) $(VIEWS_SCRIPT) $(VIEWS_WORK)/model.sdc
 
 # MODE CONSTRAINTS
 # Written at SS with the port references resolved, so that they need no helper.
-$(VIEWS_DIR)/urpf_%.sdc: $(VIEWS_LAYOUT) $(VIEWS_SCRIPT) $(PROJECT_DIR)/constraints/%.sdc | $(VIEWS_WORK)
-	$(VIEWS_SESSION) VIEWS_STEP=constraints VIEWS_CORNER=SS VIEWS_MODE=$* VIEWS_SDC=$(PROJECT_DIR)/constraints/$*.sdc \
-	  $(LAYOUT_SCRIPT) $(VIEWS_SCRIPT) > $(VIEWS_WORK)/constraints_$*.log 2>&1
+VIEWS_MODE_SDC_func ?= $(PROJECT_DIR)/constraints/func.sdc
+VIEWS_MODE_SDC_shift ?= $(PROJECT_DIR)/constraints/shift.sdc
+
+define views_mode_rule
+$(VIEWS_DIR)/urpf_$(1).sdc: $(VIEWS_LAYOUT) $(VIEWS_SCRIPT) $(VIEWS_MODE_SDC_$(1)) | $(VIEWS_WORK)
+	$$(VIEWS_SESSION) VIEWS_STEP=constraints VIEWS_CORNER=SS VIEWS_MODE=$(1) VIEWS_SDC=$(VIEWS_MODE_SDC_$(1)) \
+	  $$(LAYOUT_SCRIPT) $$(VIEWS_SCRIPT) > $$(VIEWS_WORK)/constraints_$(1).log 2>&1
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_mode_rule,$(mode))))
 
 # VIEW CHECK
 # $(1) is the folder of the views, $(2) the log.
