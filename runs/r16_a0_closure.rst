@@ -82,4 +82,69 @@ The worst of each class: input port 10.4 ps, scan chain 16.9 ps, register to reg
 20. Every internal path keeps more than the +12 ps that A0 had at r12, and the port groups' margins are in the
 integration notes (Port timing).
 
+Worst setup endpoints at the 1.2 GHz grade
+------------------------------------------
+
+``make setup-report`` (flow/report_setup.tcl) times the r16 layout at SS with sign-off's SS parasitics and A0's
+constraints, sorts every endpoint into a class and takes each path's loss at B0's clocks off its slack: 167 ps on
+a clk_core path, on irq and on a crossing, 100 ps on the lookup ports, 92 ps on the verdict and scan ports and on
+the scan-enable tree, 184 ps on the AXI4-Lite ports, and 334 ps on a clk_ctrl path and on the two-cycle write bus.
+The ranking is by that B0 slack. The same layout timed with B0's own constraints gives every one of the 14,791
+endpoints the same B0 slack within 0.001 ps, and the worst A0 path reads +86.2 ps where sign-off reads +86.3 ps.
+Stages count the cells between launch and capture, a full adder whose carry and sum both lie on the path once.
+
+====  =======  =======  ===========  =============================  =============================  ======  ===================================================================================================================
+Rank  B0 (ps)  A0 (ps)  Class        Startpoint                     Endpoint                       Stages  Cells on the path
+====  =======  =======  ===========  =============================  =============================  ======  ===================================================================================================================
+1     -80.8    86.2     SRAM input   u_level9.count_partial[18]     u_leaf.u_bank1 SRAM/ce_in      17      FAx1 x7, INVx1 x3, NAND2x1 x1, OR3x1 x1, OR2x2 x1, NOR2x1 x1, AO21x1 x1, AO32x2 x1, BUFx2 x1
+2     -74.2    92.8     SRAM output  u_level7 node SRAM/rd_out[1]   u_level7.count_partial[10]/D   13      FAx1 x3, AO33x2 x2, AO331x1 x1, OR4x1 x1, OR5x1 x1, OR2x2 x1, INVx6 x1, INVx1 x1, NAND2x1 x1, AO32x1 x1
+3     -71.1    95.9     SRAM output  u_level1 node SRAM/rd_out[55]  u_level1.count_partial[22]/D   12      AO33x2 x2, OR5x1 x2, FAx1 x2, OR4x1 x1, OR2x6 x1, INVx1 x1, NOR2x1 x1, AND2x2 x1, XOR2x2 x1
+4     -70.4    96.6     SRAM output  u_level7 node SRAM/rd_out[1]   u_level7.count_partial[9]/D    13      FAx1 x3, AO33x2 x2, AO331x1 x1, OR4x1 x1, OR5x1 x1, OR2x2 x1, INVx6 x1, INVx1 x1, NAND2x1 x1, OA21x2 x1
+5     -58.1    108.9    SRAM output  u_level1 node SRAM/rd_out[55]  u_level1.count_partial[14]/D   13      AO33x2 x2, OR5x1 x2, FAx1 x2, NOR2x1 x2, OR4x1 x1, OR2x6 x1, INVx1 x1, NAND2x1 x1, AOI21x1 x1
+6     -55.0    112.0    SRAM output  u_level1 node SRAM/rd_out[55]  u_level1.count_partial[2]/D    15      AO33x2 x2, OR5x1 x2, FAx1 x2, INVx1 x2, AND2x2 x2, OR4x1 x1, OR2x6 x1, BUFx3 x1, NOR2x1 x1, OA21x2 x1
+7     -49.8    117.2    SRAM input   u_level1.count_partial[18]     u_level2 node SRAM/addr_in[7]  14      FAx1 x7, INVx1 x2, AO32x1 x2, BUFx2 x2, OR2x2 x1
+8     -47.0    120.0    SRAM output  u_level7 node SRAM/rd_out[1]   u_level7.count_partial[11]/D   13      FAx1 x3, AO33x2 x2, AO331x1 x1, OR4x1 x1, OR5x1 x1, OR2x2 x1, INVx6 x1, INVx1 x1, NAND2x1 x1, NOR2x1 x1
+9     -45.9    121.1    SRAM output  u_level1 node SRAM/rd_out[55]  u_level1.count_partial[21]/D   13      AO33x2 x2, OR5x1 x2, FAx1 x2, INVx1 x2, OR4x1 x1, OR2x6 x1, NOR2x1 x1, AND2x2 x1, OA21x2 x1
+10    -45.1    121.9    SRAM output  u_level1 node SRAM/rd_out[55]  u_level1.count_partial[23]/D   12      AO33x2 x2, OR5x1 x2, FAx1 x2, AND2x2 x2, OR4x1 x1, OR2x6 x1, INVx1 x1, NOR2x1 x1
+11    -44.8    122.2    SRAM output  u_level7 node SRAM/rd_out[1]   u_level7.count_partial[22]/D   13      FAx1 x3, AO33x2 x2, AO331x1 x1, OR4x1 x1, OR5x1 x1, OR2x2 x1, BUFx6f x1, INVx1 x1, NAND2x1 x1, XNOR2x1 x1
+12    -44.2    122.8    SRAM output  u_level8 node SRAM/rd_out[6]   u_level8.count_partial[25]/D   13      AO33x2 x2, FAx1 x2, AO331x1 x1, OR4x1 x1, OR5x1 x1, OR2x2 x1, BUFx6f x1, INVx1 x1, NOR2x1 x1, NAND2x1 x1, OA21x2 x1
+13    -43.1    123.9    SRAM output  u_level7 node SRAM/rd_out[1]   u_level7.count_partial[14]/D   13      FAx1 x3, AO33x2 x2, AO331x1 x1, OR4x1 x1, OR5x1 x1, OR2x2 x1, INVx6 x1, INVx1 x1, NAND2x1 x1, AO32x1 x1
+14    -42.7    124.3    SRAM input   u_level9.count_partial[24]     u_leaf.u_bank2 SRAM/ce_in      16      FAx1 x7, INVx1 x2, NAND2x1 x1, OR3x1 x1, OR2x2 x1, NOR2x1 x1, XOR2x2 x1, AO32x1 x1, BUFx2 x1
+15    -42.5    124.5    SRAM output  u_level7 node SRAM/rd_out[1]   u_level7.count_partial[21]/D   13      FAx1 x3, AO33x2 x2, AO331x1 x1, OR4x1 x1, OR5x1 x1, OR2x2 x1, BUFx6f x1, INVx1 x1, NAND2x1 x1, OA21x2 x1
+16    -41.5    125.5    SRAM output  u_level5 node SRAM/rd_out[11]  u_level5.count_partial[2]/D    12      FAx1 x3, AO33x2 x2, AO331x1 x1, OR4x1 x1, OR5x1 x1, OR2x4 x1, INVx1 x1, NAND2x1 x1, AO32x1 x1
+17    -40.3    126.7    SRAM output  u_level1 node SRAM/rd_out[55]  u_level1.count_partial[13]/D   12      AO33x2 x2, OR5x1 x2, FAx1 x2, OR4x1 x1, OR2x6 x1, INVx1 x1, NOR2x1 x1, NAND2x1 x1, OA21x2 x1
+18    -39.3    127.7    SRAM output  u_level7 node SRAM/rd_out[1]   u_level7.count_partial[2]/D    13      FAx1 x3, AO33x2 x2, AO331x1 x1, OR4x1 x1, OR5x1 x1, OR2x2 x1, INVx6 x1, INVx1 x1, NAND2x1 x1, AO32x1 x1
+19    -39.0    128.0    SRAM output  u_level7 node SRAM/rd_out[1]   u_level7.count_partial[13]/D   13      FAx1 x3, AO33x2 x2, AO331x1 x1, OR4x1 x1, OR5x1 x1, OR2x2 x1, INVx6 x1, INVx1 x1, NAND2x1 x1, OA21x2 x1
+20    -38.0    129.0    SRAM output  u_level5 node SRAM/rd_out[11]  u_level5.count_partial[1]/D    12      FAx1 x3, AO33x2 x2, AO331x1 x1, OR4x1 x1, OR5x1 x1, OR2x4 x1, INVx1 x1, NAND2x1 x1, OA21x2 x1
+====  =======  =======  ===========  =============================  =============================  ======  ===================================================================================================================
+
+The worst path of each class:
+
+=============================  =======  =======  ========================================  ============================  ======
+Class                          B0 (ps)  A0 (ps)  Startpoint                                Endpoint                      Stages
+=============================  =======  =======  ========================================  ============================  ======
+write bus                      918.9    1252.9   u_update.wr_data_q[2]                     u_dp.u_ram SRAM/wd_in[2]      6
+scan-enable tree               50.4     142.4    scan_en                                   u_regs.u_dp_gate.u_cell/SE    6
+port lookup                    130.1    230.1    u_rst_core.stage2                         lkup_ready                    5
+port verdict                   129.0    221.0    u_rst_core.stage2                         vrd_tag[1]                    6
+port AXI                       411.3    595.3    s_axi_rready                              u_axi.rdata_q[10]/D           8
+port irq                       459.2    626.2    u_rst_ctrl.stage2                         irq                           5
+port scan                      56.7     148.7    u_regs.g_leaf_group[6].group_leaves_q[6]  scan_out[13]                  4
+port reset                     746.5    913.5    rst_core_n                                u_rst_core.stage1/D           2
+SRAM output                    -74.2    92.8     u_level7 node SRAM/rd_out[1]              u_level7.count_partial[10]/D  13
+SRAM input                     -80.8    86.2     u_level9.count_partial[18]                u_leaf.u_bank1 SRAM/ce_in     17
+crossing                       14.7     181.7    u_regs.cmd_req_q                          u_update.position_q[5]/D      11
+clk_core register to register  -17.0    150.0    u_level7.count_partial[14]                u_level8.read_result[11]/D    15
+clk_ctrl register to register  721.6    1055.6   u_regs.read_set_if23_q                    u_axi.rdata_q[7]/D            12
+=============================  =======  =======  ========================================  ============================  ======
+
+
+Every path that misses at B0 starts or ends at a level's SRAM. The read stage runs from a node SRAM's output
+(240 ps clock to output) through the 64-bit child select, whose result picks the vector that is counted, so the
+select and the count lie in series. The count stage runs a ripple of full adders from ``count_partial`` to the next
+level's address and enable pins, and the worst of them carries the 65 ps hold buffer ``hold5186`` just ahead of
+``ce_in``. clk_ctrl's +141.8 ps in the flow's own report (+144.8 ps in sign-off's) is set by the scan-enable tree,
+from ``scan_en`` to the test enable of ``u_regs.u_dp_gate``; the worst clk_ctrl register-to-register path keeps
++1,055.6 ps.
+
 Not run here: the A1 stepping, which is made on this layout in r17.
