@@ -8,6 +8,8 @@ include flow/views.mk
 include tb/bench.mk
 include tools/checks.mk
 include eco/a1.mk
+include flow/b0.mk
+include flow/setup_report.mk
 
 .PHONY: all ci ci-function ci-a1 ci-early ci-equiv ci-reset signoff signoff-run signoff-own
 
@@ -77,14 +79,15 @@ bumps: $(FLOW_WORK)/floorplan.done
 FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_SDC ?= $(FLOW_RESULTS)/6_final.sdc
 FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+FINAL_ECO_MARGIN ?= 300
 .PHONY: final-check final-check-selftest
 final-check:
-	FINAL_DB=$(FINAL_DB) FINAL_SDC=$(FINAL_SDC) FINAL_SPEF=$(FINAL_SPEF) \
+	FINAL_DB=$(FINAL_DB) FINAL_SDC=$(FINAL_SDC) FINAL_SPEF=$(FINAL_SPEF) FINAL_ECO_MARGIN=$(FINAL_ECO_MARGIN) \
 	  $(LAYOUT_SCRIPT) $(PROJECT_DIR)/checks/final_check.tcl > $(FLOW_WORK)/final_check.log 2>&1; \
-	  status=$$?; grep -E '^(ok|FAIL|FINAL)' $(FLOW_WORK)/final_check.log; exit $$status
+	  status=$$?; grep -E '^(ok|FAIL|FINAL|note)' $(FLOW_WORK)/final_check.log; exit $$status
 
 final-check-selftest:
-	if FINAL_DB=$(FINAL_DB) FINAL_SDC=$(FINAL_SDC) FINAL_SPEF=$(FINAL_SPEF) FINAL_EDIT=$(PROJECT_DIR)/tests/cases/final_bad.tcl \
+	if FINAL_DB=$(FINAL_DB) FINAL_SDC=$(FINAL_SDC) FINAL_SPEF=$(FINAL_SPEF) FINAL_ECO_MARGIN=$(FINAL_ECO_MARGIN) FINAL_EDIT=$(PROJECT_DIR)/tests/cases/final_bad.tcl \
 	  $(LAYOUT_SCRIPT) $(PROJECT_DIR)/checks/final_check.tcl > $(FLOW_WORK)/final_check_bad.log 2>&1; then \
 	  echo "final check passed a bad layout"; exit 1; fi
 	grep -E '^FAIL (SLVT|read-data|spare)' $(FLOW_WORK)/final_check_bad.log
@@ -118,7 +121,8 @@ HOLD_SPEF ?= $(PROJECT_DIR)/build/signoff/urpf/parasitics/FF.spef
 .PHONY: hold-report
 hold-report: $(FLOW_WORK)/gds.done
 	@for mode in func shift; do \
-	  cd $(FLOW_RESULTS) && HOLD_DB=6_final.odb HOLD_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc HOLD_SPEF=$(HOLD_SPEF) \
+	  sdc=$(PROJECT_DIR)/constraints/$$mode.sdc; [ $$mode = func ] && sdc=$(FLOW_SDC); \
+	  cd $(FLOW_RESULTS) && HOLD_DB=6_final.odb HOLD_SDC=$$sdc HOLD_SPEF=$(HOLD_SPEF) \
 	    HOLD_COUNT=20 $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/report_hold.tcl > $(FLOW_WORK)/hold_$$mode.txt 2>&1 \
 	    || { tail -n 5 $(FLOW_WORK)/hold_$$mode.txt; exit 1; }; \
 	  grep -q '^HOLD REPORT DONE' $(FLOW_WORK)/hold_$$mode.txt || exit 1; \
@@ -154,10 +158,10 @@ a1-scan-shift: a1
 a1-final-check: a1
 	$(MAKE) --no-print-directory final-check FLOW_WORK=$(A1_FLOW)
 
-# make views builds both revisions' views. The flow's own stage targets must not be reached from the A1 views,
+# make views builds the views of A0, A1 and B0. The flow's own stage targets must not be reached from the A1 views,
 # so the A1 results folder is given alone.
 ifndef A1_VIEWS_ONLY
-views: a1-views
+views: a1-views b0-views
 endif
 
 a1-views: a1 $(VIEWS_DIR)/urpf.lef

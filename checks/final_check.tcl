@@ -203,11 +203,21 @@ if {[catch {
 
   # SETUP KEPT FOR THE METAL-ONLY CHANGE
   # The A1 change puts up to two spare gates ahead of these D inputs, which costs up to 300 ps at SS.
-  foreach {label pattern} {
+  # FINAL_ECO_MARGIN=0 leaves this out, for a layout that already holds the A1 function.
+  set eco_margin 300.0
+  if {[info exists env(FINAL_ECO_MARGIN)] && $env(FINAL_ECO_MARGIN) ne ""} {
+    set eco_margin $env(FINAL_ECO_MARGIN)
+  }
+  set eco_targets {
     "vrd_pass register" u_verdict*pass*
     "interrupt register" u_regs*irq_q*
     "read-data register" u_axi*rdata_q*
-  } {
+  }
+  if {$eco_margin == 0} {
+    puts "note: the setup kept for the A1 change is not checked on this layout"
+    set eco_targets {}
+  }
+  foreach {label pattern} $eco_targets {
     set pins {}
     foreach inst [$block getInsts] {
       if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -227,8 +237,8 @@ if {[catch {
       }
       set worst [expr {min($worst, $slack)}]
     }
-    if {$worst < 300.0} {
-      fail [format "%s: setup slack %.1f ps at SS, under the 300 ps kept for A1" $label $worst]
+    if {$worst < $eco_margin} {
+      fail [format "%s: setup slack %.1f ps at SS, under the %.0f ps kept for A1" $label $worst $eco_margin]
     } else {
       pass [format "%s: setup slack %.1f ps at SS (%d registers)" $label $worst [llength $pins]]
     }
