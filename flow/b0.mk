@@ -20,7 +20,7 @@ $(B0_WORK)/rtl.done: $(A1_WORK)/rtl.done $(B0_RTL_OVERLAY)
 B0_FLOW = $(B0_WORK)/flow
 B0_RESULTS = $(B0_FLOW)/results/asap7/urpf/base
 B0_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design_b0.json"))["files"]))')
-B0_THREADS ?= 8
+B0_THREADS ?= 4
 B0_CORE_SIZE = 261.36 187.92
 B0_SETTINGS = FLOW_WORK=$(B0_FLOW) FLOW_CONFIG=$(PROJECT_DIR)/flow/config_b0.mk \
 	FLOW_SDC=$(PROJECT_DIR)/constraints/b0/func.sdc RTL_FILES='$(B0_RTL_FILES)' CORE_SIZE='$(B0_CORE_SIZE)' \

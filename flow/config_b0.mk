@@ -6,6 +6,6 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/b0/func.sdc
 export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/b0/func.sdc
 
 # REPAIR AFTER THE TREE
-# In the first B0 layouts the routed hold at FF came out 11 ps under the repair's margin of 20 ps, and
-# setup kept 48 ps, so the margin is raised to leave about 15 ps after routing.
-export HOLD_SLACK_MARGIN = 30
+# The scan input wires to the spare flops at the chains' heads lose up to 20 ps of hold between the global route's
+# estimate and extraction. At A0's margin of 20 ps one B0 layout kept 0.4 ps there; 25 ps kept 11 ps.
+export HOLD_SLACK_MARGIN = 25

@@ -10,7 +10,7 @@ bumps = "signoff/urpf_bumps.toml"
 design = "design_b0.json"
 a0 = "build/flow"
 b0 = "build/b0/flow"
-workload = "test=workload +revision=1 +period_ns=0.833"
+workload = "+test=workload +revision=1 +period_ns=0.833"
 
 # POWER
 # Other bump alignments are analysed with -D bumps=, and another layout at B0's clocks with -D b0=,

@@ -1,0 +1,87 @@
+B0 read and count stages, SRAM clock gates and hold margin
+==========================================================
+
+Runs r20 to r25 built B0 through routing with one change at a time, from the released flow of r19. Each ran at
+four threads in a folder of its own. Figures are the flow's own reports at SS (setup) and FF (hold) on the routed
+layout, and ``make b0-setup-report`` with the flow's extracted parasitics.
+
+=====  ======================================================  ========  ========  ========  ========  =======
+Run    Change                                                  clk_core  clk_ctrl  hold      cells     SLVT
+=====  ======================================================  ========  ========  ========  ========  =======
+r19    released flow at 0.833 ns                               +10.4     +22.5     +8.3      21,395    9.5%
+r20    counts kept apart, counts added as a tree               +48.3     +60.3     +9.3      21,838    5.5%
+r21    r20, SRAM clocks gated by ``ce``, hold margin 30 ps     +18.8     +22.4     +18.6     25,702    6.2%
+r22    r20, SRAM clocks gated by ``ce``                        +12.1     +31.1     +10.3     22,506    6.9%
+r23    r22, leaf and set banks gated by their stage's access   +23.9     +51.9     +0.4      23,100    5.9%
+r24    r23, hold margin 25 ps                                  +44.4     +53.7     +11.2     24,762    n/a
+r25    r23, hold margin 30 ps                                  +26.0     +12.5     +10.1     26,127    n/a
+=====  ======================================================  ========  ========  ========  ========  =======
+
+Setup and hold are slacks in ps. Every run had one unit of global-route overflow and no router marker.
+
+Read and count stages (r20)
+---------------------------
+
+In r19 the read stage chose the child or the leaf vector before counting it, because synthesis shared one set of
+counters between the two. The RTL now writes the pick as gates (``urpf_level`` in rtl_b0), which keeps both
+counts apart with the child bit at their end. The count stage added eight nibbles and the base in one chain; it now
+adds the nibbles in pairs, then the pairs, and the base last. The worst path moved from the read stage to the count
+stage, and both clocks gained about 38 ps.
+
+SRAM clock gates (r21, r22)
+---------------------------
+
+r18 found the SRAM views' clock pins drawing 64.5 mW of B0's 156 mW. Each SRAM wrapper of B0 (rtl_b0) puts the
+project's clock gate ahead of the macro's clock pin. In r21 and r22 the gate was enabled by the macro's ``ce`` and
+``ce_in`` was tied high, so that the macro sees an edge exactly when A1's macro would act. r21's sign-off run
+(``signoff run signoff/urpf_b0.toml``) passed every check but power, ir and record, which stopped on the
+configuration (the workload's plusargs, since mended, and no row yet in runs/signoff.csv); setup read +22.4 ps and
+hold +21.3 ps. The same layout's power and drop, run on their own::
+
+    signoff run signoff/urpf_b0.toml --only power,ir -j 2 --out build/b0/ir-r21
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    figures: power_mw=96.087
+
+==========================  =============  =============
+Origin alignment            r16 at B0      r21
+==========================  =============  =============
+Power on the workload       155.9 mW       96.1 mW
+Drop on VDD                 1.26%          0.84%
+Drop on VSS                 3.27%          1.92%
+==========================  =============  =============
+
+The gates cut 59.8 mW (38%) of the block's power, close to the 59.5 mW that r18 foretold from the activity, and
+the drop on the weaker rail by 41%.
+
+The gates cost setup on the four leaf banks. A bank's ``ce`` comes from bits 11:10 of level 9's sum, the last
+bits of its carry chain, and in r22 that path ended at the gate's enable (+12.1 ps)::
+
+    u_level9.count_base[0] (clock at 269.3 ps) ... u_leaf.u_bank2.u_clock_gate.u_cell/ENA  922.9
+    u_leaf.u_bank2.u_clock_gate.u_cell/CLK (clock at 187.3 ps)                            1009.6
+    library setup time                                                                    -74.1
+
+The tree builder balances the SRAM's clock pin behind the gate with the registers, so the gate's own clock pin
+is reached 82 ps before them, and the gate's setup is 74 ps where the macro's is 50 ps.
+
+Early enable for the banks (r23)
+--------------------------------
+
+The 256x64 wrapper, which serves the leaf and the set banks, now takes a second enable for its clock gate: any
+access to the bank's stage (``read | write`` in the leaf stage, a valid lookup with checking on, or a write, in the
+set stage). These come from registers within two gates. ``ce_in`` keeps the exact bank enable, as in A1. The
+other wrappers keep the gate on ``ce`` with ``ce_in`` high, since their ``ce`` comes from registers too. The leaf
+banks now see a clock edge on every leaf read, not only on reads of their own bank.
+
+Hold margin (r24, r25)
+----------------------
+
+r23 left 0.4 ps of hold on ``spare_49_flop/SI``, driven from ``scan_in`` at the chain's head. Those wires read up to
+20 ps less at extraction than in global route's estimate, as A0 found. A repair margin of 25 ps (r24) left
+11.2 ps at the worst endpoint, and 30 ps (r25) left 10.1 ps with 1,365 more cells and less setup. B0 keeps 25 ps.
+
+Not checked
+-----------
+
+* Runs r20, r22 to r25 were not run through sign-off. r21's sign-off is the only one before the final run.
+* The SLVT share of r24 and r25 was not read from the flow's reports; the final run's is in r26.
