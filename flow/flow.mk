@@ -114,11 +114,13 @@ CLOCK_TREE_PARASITICS_grt = global_routing
 CLOCK_TREE_PARASITICS_route = extracted
 CLOCK_TREE_PARASITICS_finish = extracted
 CLOCK_TREE_OUT = $(FLOW_WORK)/clock_tree
+CLOCK_TREE_FUNC_SDC ?= $(FLOW_SDC)
 CLOCK_TREE_RUN = cd $(PROJECT_DIR) && CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_OUT=$(CLOCK_TREE_OUT) FLOW_HOME=$(FLOW_HOME)
 
 # $(1) mode, $(2) corner, $(3) log, $(4) parasitics, $(5) edit script
 define clock_tree_run
-	$(CLOCK_TREE_RUN) CLOCK_TREE_MODE=$(1) CLOCK_TREE_CORNER=$(2) CLOCK_TREE_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+	$(CLOCK_TREE_RUN) CLOCK_TREE_MODE=$(1) CLOCK_TREE_CORNER=$(2) \
+	  CLOCK_TREE_SDC=$$(if [ $(1) = func ]; then echo $(CLOCK_TREE_FUNC_SDC); else echo $(PROJECT_DIR)/constraints/$(1).sdc; fi) \
 	  CLOCK_TREE_PARASITICS=$(4) CLOCK_TREE_EDIT=$(5) $(LAYOUT_SCRIPT) $(PROJECT_DIR)/checks/clock_tree.tcl > $(3) 2>&1
 endef
 
