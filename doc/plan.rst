@@ -592,3 +592,31 @@ M1.
      - ``D | read_status & read_step & ~ctrl_rst``
 
 The A1 endpoints keep at least 394 ps of setup at SS after the change.
+
+B0, the 1.2 GHz grade
+---------------------
+
+B0 is a new base layout, every layer, of A1's function, for a line card whose pipeline runs at 1.2 GHz. It has
+A1's registers and cycle behaviour at every port, so software sees an A1 (``STATUS.revision`` reads 1), and a
+lookup still takes 25 cycles from request to verdict. B0 takes A0's place on the chip: the same outline, pins and
+pin order, supply grid and bump alignments.
+
+* ``clk_core`` runs at 1.2 GHz (0.833 ns) and ``clk_ctrl`` at 600 MHz, still from one source with aligned rising
+  edges. Scan shift stays at 100 MHz. The block takes 1,200 M lookups/s.
+* Each port budget keeps its share of the period: 333 ps for the lookup ports, 375 ps for the verdict and scan
+  ports, 750 ps for AXI4-Lite and 833 ps for ``irq``.
+* The SRAM figures of the specification scale with the clock and are taken 1.2 times larger.
+
+B0's RTL is A1's with three changes, each equal to A1 at every register and macro access (run r20 gives the
+reasons).
+
+* The read stage counts the child and the leaf vectors apart and picks one count with the child bit. In A1
+  synthesis shares one set of counters and puts the pick ahead of it.
+* The count stage adds the eight nibble counts in pairs, then the pairs, and the base last.
+* Every SRAM's clock passes through the project's clock gate, so the macro sees no edge in a cycle with no access
+  to it. The timing views charge the clock pin's energy on every edge, whatever ``ce_in`` holds, which at 1.2 GHz
+  would put the static drop over 3% (run r18). A level's or the DP table's gate takes the macro's enable, and
+  ``ce_in`` is tied high. A leaf bank's enable comes from bits 11:10 of level 9's sum, late in the cycle, so the
+  gates of the 256x64 wrapper, which serves the leaf and the set banks, take any access to the bank's stage, and
+  ``ce_in`` keeps the bank's own enable. The SRAM gates' test
+  enables are tied low, since no SRAM lies on a chain.

@@ -31,3 +31,19 @@ urpf_a1,setup_slack_ns,0.086289
 urpf_a1,synth_cells,15668
 urpf_a1,timed_endpoints,25335
 urpf_a1,wire_length_um,231025
+urpf_b0,bench_latency_cycles,25
+urpf_b0,bench_lookup_mps,1200.5
+urpf_b0,cell_area_um2,3395.14
+urpf_b0,core_area_um2,49114.8
+urpf_b0,die_area_um2,51074.3
+urpf_b0,excepted_endpoints,4056
+urpf_b0,exceptions,12
+urpf_b0,hold_slack_ns,0.014846
+urpf_b0,max_delays_ns,1.833
+urpf_b0,multicycles,4
+urpf_b0,period_ns,0.833
+urpf_b0,power_mw,98.9145
+urpf_b0,setup_slack_ns,0.04928
+urpf_b0,synth_cells,16920
+urpf_b0,timed_endpoints,25050
+urpf_b0,wire_length_um,237147
