@@ -70,3 +70,49 @@ b0-ir-alignments: b0-gds
 	    [print("alignment", sys.argv[1], item["name"], item["status"], item["text"]) for item in checks["ir"]["items"]]; \
 	    sys.exit(checks["ir"]["status"] != "pass")' $$alignment build/b0/ir-$$alignment/report.json || failed=1; \
 	done; test $$failed -eq 0
+
+# B0 VIEWS
+# The same views and view check as A0's, in a folder of their own. B0's abstract must be A0's, so that B0
+# drops into A0's place.
+B0_VIEWS_DIR = $(PROJECT_DIR)/build/views-b0
+
+.PHONY: b0-views
+b0-views: b0-gds $(VIEWS_DIR)/urpf.lef
+	$(MAKE) --no-print-directory views A1_VIEWS_ONLY=1 FLOW_RESULTS=$(B0_RESULTS) VIEWS_DIR=$(B0_VIEWS_DIR) \
+	  VIEWS_LAYOUT=$(B0_FLOW)/gds.done FLOW_SDC=$(PROJECT_DIR)/constraints/b0/func.sdc \
+	  VIEWS_MODE_SDC_func=$(PROJECT_DIR)/constraints/b0/func.sdc
+	cmp $(VIEWS_DIR)/urpf.lef $(B0_VIEWS_DIR)/urpf.lef && echo "b0-views: the B0 abstract equals A0's"
+
+# B0 OWN CHECKS
+# The checks of what sign-off does not measure, as for A0, on B0's layout and in B0's folders. B0 already holds
+# the A1 function, so the setup kept for the A1 change is left out of its final check.
+B0_OWN_CHECKS = $(B0_WORK)/checks-own
+B0_CHECK_SETTINGS = FLOW_WORK=$(B0_FLOW) FLOW_SDC=$(PROJECT_DIR)/constraints/b0/func.sdc
+
+.PHONY: b0-signoff-run b0-floorplan-check b0-clock-tree b0-final-check b0-final-check-selftest b0-reset-sim \
+	b0-scan-shift b0-hold-report
+b0-signoff-run: b0-gds
+	signoff run signoff/urpf_b0.toml
+
+b0-floorplan-check: b0-place
+	$(MAKE) --no-print-directory floorplan-check $(B0_CHECK_SETTINGS)
+
+b0-clock-tree: b0-gds
+	$(MAKE) --no-print-directory clock-tree-check $(B0_CHECK_SETTINGS) CLOCK_TREE_STAGE=finish
+
+b0-final-check: b0-gds
+	$(MAKE) --no-print-directory final-check $(B0_CHECK_SETTINGS) FINAL_ECO_MARGIN=0
+
+b0-final-check-selftest: b0-gds
+	$(MAKE) --no-print-directory final-check-selftest $(B0_CHECK_SETTINGS) FINAL_ECO_MARGIN=0
+
+b0-reset-sim: b0-gds
+	$(MAKE) --no-print-directory reset-sim-rtl reset-sim-netlist RTL_FILES='$(B0_RTL_FILES)' \
+	  NETLIST=$(B0_RESULTS)/6_final.v CHECKS_DIR=$(B0_OWN_CHECKS)
+
+b0-scan-shift: b0-gds
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(B0_RESULTS)/6_final.v CHECKS_DIR=$(B0_OWN_CHECKS)
+
+b0-hold-report: b0-gds
+	$(MAKE) --no-print-directory hold-report $(B0_CHECK_SETTINGS) \
+	  HOLD_SPEF=$(PROJECT_DIR)/build/signoff/urpf_b0/parasitics/FF.spef
