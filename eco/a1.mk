@@ -5,7 +5,7 @@ A1_RTL_DIR = $(A1_WORK)/rtl
 
 .PHONY: a1-rtl
 a1-rtl: $(A1_WORK)/rtl.done
-$(A1_WORK)/rtl.done: $(PROJECT_DIR)/eco/a1.patch $(wildcard $(PROJECT_DIR)/rtl/*.v)
+$(A1_WORK)/rtl.done: $(call source_stamp,$(A1_WORK)/stamps/rtl,$(PROJECT_DIR)/eco/a1.patch $(wildcard $(PROJECT_DIR)/rtl/*.v))
 	rm -rf $(A1_RTL_DIR)
 	mkdir -p $(A1_WORK)
 	cp -r $(PROJECT_DIR)/rtl $(A1_RTL_DIR)
@@ -35,7 +35,8 @@ A1_ECO_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,eco_a1.tcl eco_report.tcl fina
 .PHONY: a1-eco a1-gds a1-final-steps a1-gds-steps
 a1-eco: $(A1_FLOW)/eco.done
 $(A1_FLOW)/eco.done: LAYOUT_THREADS = $(A1_THREADS)
-$(A1_FLOW)/eco.done: $(A0_RESULTS)/6_final.odb $(A0_RESULTS)/6_final.sdc $(A0_RESULTS)/6_final.spef $(A1_ECO_SCRIPTS)
+$(A1_FLOW)/eco.done: $(A0_RESULTS)/6_final.odb $(A0_RESULTS)/6_final.sdc $(A0_RESULTS)/6_final.spef \
+		$(call source_stamp,$(A1_WORK)/stamps/eco,$(A1_ECO_SCRIPTS))
 	rm -rf $(A1_FLOW)
 	mkdir -p $(A1_RESULTS) $(A1_FLOW)/reports
 	cp $(A0_WORK)/core_area.mk $(A1_FLOW)/core_area.mk

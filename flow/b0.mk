@@ -8,7 +8,7 @@ B0_RTL_OVERLAY = $(wildcard $(PROJECT_DIR)/rtl_b0/*.v)
 
 .PHONY: b0-rtl
 b0-rtl: $(B0_WORK)/rtl.done
-$(B0_WORK)/rtl.done: $(A1_WORK)/rtl.done $(B0_RTL_OVERLAY)
+$(B0_WORK)/rtl.done: $(A1_WORK)/rtl.done $(call source_stamp,$(B0_WORK)/stamps/rtl,$(B0_RTL_OVERLAY))
 	rm -rf $(B0_RTL_DIR)
 	mkdir -p $(B0_WORK)
 	cp -r $(A1_RTL_DIR) $(B0_RTL_DIR)

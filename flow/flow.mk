@@ -11,6 +11,13 @@ FLOW_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
 FLOW_CONFIG ?= $(PROJECT_DIR)/flow/config.mk
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
 
+# SOURCE STAMPS
+# A stage is redone when the content of its sources changes, not their dates, so that a new checkout can reuse a
+# build folder kept elsewhere. A stage depends on a stamp that holds its sources' checksums and is rewritten only
+# when they change. $(1) is the stamp, $(2) the sources.
+source_stamp = $(shell mkdir -p $(dir $(1)) && sha256sum $(sort $(2)) > $(1).new 2>&1; \
+	cmp -s $(1).new $(1) && rm -f $(1).new || mv -f $(1).new $(1); echo $(1))
+
 # The platform sets its own list, so the flow's list is given on make's command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -18,7 +25,8 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # SYNTHESIS
 synth: $(FLOW_WORK)/synth.done
-$(FLOW_WORK)/synth.done: $(addprefix $(PROJECT_DIR)/,$(RTL_FILES)) $(PROJECT_DIR)/tools/synth.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+$(FLOW_WORK)/synth.done: $(call source_stamp,$(FLOW_WORK)/stamps/synth,$(addprefix $(PROJECT_DIR)/,$(RTL_FILES)) \
+		$(PROJECT_DIR)/tools/synth.tcl $(FLOW_SDC) $(FLOW_CONFIG))
 	mkdir -p $(FLOW_WORK)/synth $(FLOW_RESULTS)
 	cd $(PROJECT_DIR) && $(SYNTHESIS) $(FLOW_WORK)/synth $(FLOW_SDC) $(SYNTH_THREADS) $(RTL_FILES) > $(FLOW_WORK)/synth/synth.log 2>&1
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -34,7 +42,7 @@ CORE_ASPECT ?= 1.4
 CORE_SIZE ?=
 FLOORPLAN_SCRIPTS = $(sort $(FLOW_CONFIG) $(PROJECT_DIR)/flow/config.mk) $(addprefix $(PROJECT_DIR)/flow/,core_size.tcl scan_swap.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl pdn_vias.tcl)
 floorplan: $(FLOW_WORK)/floorplan.done
-$(FLOW_WORK)/floorplan.done: $(FLOW_WORK)/synth.done $(FLOORPLAN_SCRIPTS)
+$(FLOW_WORK)/floorplan.done: $(FLOW_WORK)/synth.done $(call source_stamp,$(FLOW_WORK)/stamps/floorplan,$(FLOORPLAN_SCRIPTS))
 	cd $(FLOW_RESULTS) && CORE_UTILIZATION_TARGET=$(CORE_UTILIZATION_TARGET) CORE_ASPECT=$(CORE_ASPECT) CORE_SIZE='$(CORE_SIZE)' \
 	  $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/core_size.tcl > $(FLOW_WORK)/core_size.log 2>&1
 	cp $(FLOW_RESULTS)/core_area.mk $(FLOW_WORK)/core_area.mk
@@ -44,7 +52,7 @@ $(FLOW_WORK)/floorplan.done: $(FLOW_WORK)/synth.done $(FLOORPLAN_SCRIPTS)
 # PLACEMENT
 PLACE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,spares_and_scan.tcl repair_place.tcl write_placed.tcl report_place.tcl)
 place: $(FLOW_WORK)/place.done
-$(FLOW_WORK)/place.done: $(FLOW_WORK)/floorplan.done $(PLACE_SCRIPTS)
+$(FLOW_WORK)/place.done: $(FLOW_WORK)/floorplan.done $(call source_stamp,$(FLOW_WORK)/stamps/place,$(PLACE_SCRIPTS))
 	$(LAYOUT_FLOW) do-place
 	cd $(FLOW_RESULTS) && $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/report_place.tcl > $(FLOW_WORK)/place_report.txt 2>&1
 	touch $@
@@ -60,7 +68,7 @@ endef
 # CLOCK TREE
 CTS_SCRIPTS = $(FLOW_CONFIG) $(addprefix $(PROJECT_DIR)/flow/,config_cts.mk clock_tree.tcl)
 cts: $(FLOW_WORK)/cts.done
-$(FLOW_WORK)/cts.done: $(FLOW_WORK)/place.done $(CTS_SCRIPTS) $(FLOW_SDC)
+$(FLOW_WORK)/cts.done: $(FLOW_WORK)/place.done $(call source_stamp,$(FLOW_WORK)/stamps/cts,$(CTS_SCRIPTS) $(FLOW_SDC))
 	$(LAYOUT_FLOW) do-cts
 	$(call stage_report,4_cts,4_cts.sdc,placement,cts)
 	touch $@
@@ -68,7 +76,7 @@ $(FLOW_WORK)/cts.done: $(FLOW_WORK)/place.done $(CTS_SCRIPTS) $(FLOW_SDC)
 # GLOBAL ROUTE
 ROUTE_SETTINGS = $(PROJECT_DIR)/flow/config_route.mk
 grt: $(FLOW_WORK)/grt.done
-$(FLOW_WORK)/grt.done: $(FLOW_WORK)/cts.done $(ROUTE_SETTINGS)
+$(FLOW_WORK)/grt.done: $(FLOW_WORK)/cts.done $(call source_stamp,$(FLOW_WORK)/stamps/grt,$(ROUTE_SETTINGS))
 	$(LAYOUT_FLOW) do-5_1_grt
 	$(call stage_report,5_1_grt,5_1_grt.sdc,global_routing,grt)
 	touch $@
@@ -76,14 +84,14 @@ $(FLOW_WORK)/grt.done: $(FLOW_WORK)/cts.done $(ROUTE_SETTINGS)
 # DETAILED ROUTE AND FILL
 ROUTE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,route_fill.tcl)
 route: $(FLOW_WORK)/route.done
-$(FLOW_WORK)/route.done: $(FLOW_WORK)/grt.done $(ROUTE_SCRIPTS)
+$(FLOW_WORK)/route.done: $(FLOW_WORK)/grt.done $(call source_stamp,$(FLOW_WORK)/stamps/route,$(ROUTE_SCRIPTS))
 	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # FINAL DATABASE, DEF AND PARASITICS
 FINISH_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,final_layers.tcl)
 finish: $(FLOW_WORK)/finish.done
-$(FLOW_WORK)/finish.done: $(FLOW_WORK)/route.done $(FINISH_SCRIPTS)
+$(FLOW_WORK)/finish.done: $(FLOW_WORK)/route.done $(call source_stamp,$(FLOW_WORK)/stamps/finish,$(FINISH_SCRIPTS))
 	$(LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call stage_report,6_final,6_final.sdc,extracted,final)
 	touch $@

@@ -6,6 +6,7 @@ VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
 VIEWS_LAYOUT = $(FLOW_WORK)/gds.done
 VIEWS_SCRIPT = $(PROJECT_DIR)/flow/views.tcl
+VIEWS_SOURCES = $(call source_stamp,$(VIEWS_WORK)/stamps/script,$(VIEWS_SCRIPT))
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/urpf,.gds .lef .v .spef $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_MODES:%=_%.sdc))
 VIEWS_SESSION = cd $(VIEWS_WORK) && FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) \
 	VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef
@@ -32,17 +33,17 @@ $(VIEWS_DIR)/urpf.spef: $(VIEWS_LAYOUT) | $(VIEWS_WORK)
 	cp $(FLOW_RESULTS)/6_final.spef $@
 
 # ABSTRACT
-$(VIEWS_DIR)/urpf.lef: $(VIEWS_LAYOUT) $(VIEWS_SCRIPT) | $(VIEWS_WORK)
+$(VIEWS_DIR)/urpf.lef: $(VIEWS_LAYOUT) $(VIEWS_SOURCES) | $(VIEWS_WORK)
 	$(VIEWS_SESSION) VIEWS_STEP=abstract $(LAYOUT_SCRIPT) $(VIEWS_SCRIPT) > $(VIEWS_WORK)/abstract.log 2>&1
 
 # TIMING MODELS
 # OpenSTA's model writer counts an input's driving cell into the arcs, the clock port's too
 # (19 ps on clk_core at SS), so the models are written from a copy of the functional
 # constraints without set_driving_cell.
-$(VIEWS_WORK)/model.sdc: $(FLOW_SDC) | $(VIEWS_WORK)
-	grep -v 'set_driving_cell' $< > $@
+$(VIEWS_WORK)/model.sdc: $(call source_stamp,$(VIEWS_WORK)/stamps/model_sdc,$(FLOW_SDC)) | $(VIEWS_WORK)
+	grep -v 'set_driving_cell' $(FLOW_SDC) > $@
 
-$(VIEWS_DIR)/urpf_%.lib: $(VIEWS_LAYOUT) $(VIEWS_SCRIPT) $(VIEWS_WORK)/model.sdc
+$(VIEWS_DIR)/urpf_%.lib: $(VIEWS_LAYOUT) $(VIEWS_SOURCES) $(VIEWS_WORK)/model.sdc
 	$(VIEWS_SESSION) VIEWS_STEP=model VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/model.sdc \
 	  $(LAYOUT_SCRIPT) $(VIEWS_SCRIPT) > $(VIEWS_WORK)/model_$*.log 2>&1
 
@@ -52,7 +53,7 @@ VIEWS_MODE_SDC_func ?= $(PROJECT_DIR)/constraints/func.sdc
 VIEWS_MODE_SDC_shift ?= $(PROJECT_DIR)/constraints/shift.sdc
 
 define views_mode_rule
-$(VIEWS_DIR)/urpf_$(1).sdc: $(VIEWS_LAYOUT) $(VIEWS_SCRIPT) $(VIEWS_MODE_SDC_$(1)) | $(VIEWS_WORK)
+$(VIEWS_DIR)/urpf_$(1).sdc: $(VIEWS_LAYOUT) $(call source_stamp,$(VIEWS_WORK)/stamps/mode_$(1),$(VIEWS_SCRIPT) $(VIEWS_MODE_SDC_$(1))) | $(VIEWS_WORK)
 	$$(VIEWS_SESSION) VIEWS_STEP=constraints VIEWS_CORNER=SS VIEWS_MODE=$(1) VIEWS_SDC=$(VIEWS_MODE_SDC_$(1)) \
 	  $$(LAYOUT_SCRIPT) $$(VIEWS_SCRIPT) > $$(VIEWS_WORK)/constraints_$(1).log 2>&1
 endef
