@@ -7,9 +7,8 @@ integration needs beyond the port list of *Ejea-uRPF interface*.
 Views
 -----
 
-``make views`` builds the hand-off views of A0 under ``build/views`` and of A1 under ``build/views-a1``, and checks
-them: the LEF
-reads back with every port, each Liberty file has every port and an arc from ``clk_core`` to ``vrd_valid``, and the
+``make views`` builds the hand-off views of A0 under ``build/views``, of A1 under ``build/views-a1`` and of B0 under
+``build/views-b0``, and checks them: the LEF reads back with every port, each Liberty file has every port and an arc from ``clk_core`` to ``vrd_valid``, and the
 fast model's clock-to-output is below the slow one's. The abstract blocks M1 to M7 and gives VDD and VSS as pins on
 the M8 and M9 straps, where the chip's grid joins them.
 
@@ -60,6 +59,50 @@ its own timing models, netlist and parasitics, written from its own layout. For 
 
 Software reads ``STATUS.revision`` to tell the revisions apart. A driver that serves both should clear
 ``IRQ_STATUS`` with a write of ``0x7`` and treat bit 2 as a cause only where ``revision`` is 1.
+
+B0, the 1.2 GHz grade
+---------------------
+
+B0 is a new layout of A1's function for a chip whose pipeline runs at 1.2 GHz. It drops into A0's place: its
+abstract is the same file as A0's and A1's (``make views`` compares them), so the floorplan slot, the pins and
+their order, the outline, the supply straps and the bump alignments below are unchanged. Software sees an A1
+(``STATUS.revision`` reads 1) with the same register map and interrupt causes. Its timing models, netlist,
+parasitics and SDC are its own. For the chip the differences from A1 are these (B0: run r26; A1: runs r16, r17
+and r14, since A1 keeps A0's tree, ports and grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A1
+     - B0
+   * - ``clk_core``, ``clk_ctrl``
+     - 1.0 GHz, 500 MHz
+     - 1.2 GHz, 600 MHz, still from one source with aligned rising edges
+   * - Budget outside the block, lookup, verdict and scan, AXI4-Lite, ``irq``
+     - 400, 450, 900 and 1,000 ps
+     - 333, 375, 750 and 833 ps
+   * - Insertion at SS, skew over both clocks
+     - 265 ps, 17.4 ps
+     - 288.5 ps, 21.7 ps
+   * - Hold margin at the inputs at FF: scan, AXI write, AXI read, lookup
+     - 10.4, 16.2, 21.4 and 16.7 ps
+     - 17.3, 16.7, 22.2 and 25.9 ps
+   * - Power on the workload
+     - 130.4 mW
+     - 98.9 mW
+   * - Worst static drop over the four alignments
+     - 2.74%
+     - 2.13%
+   * - SRAM clocks
+     - free-running
+     - gated, each macro's clock stops in cycles with no access to it or to its stage
+
+The chip's own tree must allow for B0's insertion, which stays within the limit of 350 ps. The B0 power is lower
+than A1's although the clocks are faster, because the SRAM views charge their clock pins on every edge and B0
+stops those clocks when the macros are idle. It depends on the traffic more than A1's does: a table whose lookups
+reach the last levels clocks their SRAMs in more cycles (run r18). In scan shift the SRAM gates follow the
+macros' enables, which the chains then drive, so the SRAMs may be written while shifting, as in A1.
 
 Pins and placement
 ------------------

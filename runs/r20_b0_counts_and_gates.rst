@@ -1,9 +1,9 @@
 B0 read and count stages, SRAM clock gates and hold margin
 ==========================================================
 
-Runs r20 to r25 built B0 through routing with one change at a time, from the released flow of r19. Each ran at
-four threads in a folder of its own. Figures are the flow's own reports at SS (setup) and FF (hold) on the routed
-layout, and ``make b0-setup-report`` with the flow's extracted parasitics.
+Runs r20 to r25 built B0 through routing with one change at a time, from the released flow of r19, each in a folder
+of its own. r20, r24 and r25 ran at four threads, r21 to r23 at eight. Figures are the flow's own reports at SS
+(setup) and FF (hold) on the routed layout, and ``make b0-setup-report`` with the flow's extracted parasitics.
 
 =====  ======================================================  ========  ========  ========  ========  =======
 Run    Change                                                  clk_core  clk_ctrl  hold      cells     SLVT
@@ -13,7 +13,7 @@ r20    counts kept apart, counts added as a tree               +48.3     +60.3  
 r21    r20, SRAM clocks gated by ``ce``, hold margin 30 ps     +18.8     +22.4     +18.6     25,702    6.2%
 r22    r20, SRAM clocks gated by ``ce``                        +12.1     +31.1     +10.3     22,506    6.9%
 r23    r22, leaf and set banks gated by their stage's access   +23.9     +51.9     +0.4      23,100    5.9%
-r24    r23, hold margin 25 ps                                  +44.4     +53.7     +11.2     24,762    n/a
+r24    r23, hold margin 25 ps                                  +44.4     +53.7     +11.2     24,762    10.1%
 r25    r23, hold margin 30 ps                                  +26.0     +12.5     +10.1     26,127    n/a
 =====  ======================================================  ========  ========  ========  ========  =======
 
@@ -84,4 +84,4 @@ Not checked
 -----------
 
 * Runs r20, r22 to r25 were not run through sign-off. r21's sign-off is the only one before the final run.
-* The SLVT share of r24 and r25 was not read from the flow's reports; the final run's is in r26.
+* The SLVT share of r25 was not read. r24's layout is r26's, built again by make.

@@ -16,3 +16,12 @@ r14,6bb559a,sign-off ir check at ten bump alignments on the r12 layout (the four
 r15,fb2949a (A1 patch),A1 metal change on the r12 layout and A1 sign-off (frozen M1 and bench fail),82.2,0.0,149.6,0.0,12.0,not run,0,3240,52.2,7.9,r15_a1_eco.rst
 r16,ed2c874,A0 whole sign-off run with the clock rule: SIGNOFF PASS,86.3,0.0,141.8,0.0,10.9,1 (M3),0,3239,52.2,8.3,r16_a0_closure.rst
 r17,ed2c874 (A1 patch),A1 whole sign-off run on the r16 layout: SIGNOFF PASS,86.3,0.0,141.8,0.0,10.6,not run,0,3239,52.2,8.3,r17_a1_signoff.rst
+r18,8a2d2cd,sign-off power and ir on the r16 layout at B0's clocks and SRAM figures (VSS 3.27%: fails),not run,not run,not run,not run,not run,not run,not run,not run,not run,not run,r18_b0_drop.rst
+r19,b0eedec (B0: A1 RTL),B0 by the released flow at 0.833 ns through detailed route,10.4,0.0,22.5,0.0,8.3,13 after repair (resolved),0,not read,52.4,9.5,r19_b0_released_flow.rst
+r20,b0eedec (B0: counts apart and as a tree),B0 through detailed route,48.3,0.0,60.3,0.0,9.3,1,0,not read,not read,5.5,r20_b0_counts_and_gates.rst
+r21,b0eedec (B0: r20 and SRAM clock gates),B0 through detailed route and sign-off (power and ir stopped on the configuration; ir alone passes at 1.92%),18.8,0.0,22.4,0.0,18.6,1,0,3481,not read,6.2,r20_b0_counts_and_gates.rst
+r22,b0eedec (B0: as r21),B0 through detailed route at hold margin 20 ps,12.1,0.0,31.1,0.0,10.3,1,0,not read,not read,6.9,r20_b0_counts_and_gates.rst
+r23,b0eedec (B0: early enable of the bank gates),B0 through detailed route,23.9,0.0,51.9,0.0,0.4,1,0,not read,not read,5.9,r20_b0_counts_and_gates.rst
+r24,2724b2f,B0 through detailed route at hold margin 25 ps,44.4,0.0,53.7,0.0,11.2,0,0,not read,53.0,10.1,r20_b0_counts_and_gates.rst
+r25,b0eedec (B0: as r23),B0 through detailed route at hold margin 30 ps,26.0,0.0,12.5,0.0,10.1,not read,not read,not read,not read,not read,r20_b0_counts_and_gates.rst
+r26,a5da77b,B0 whole sign-off run: SIGNOFF PASS,49.3,0.0,49.3,0.0,14.8,0,0,3395,53.0,10.1,r26_b0_signoff.rst

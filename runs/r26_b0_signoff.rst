@@ -1,0 +1,109 @@
+B0 sign-off
+===========
+
+``make b0-gds`` built B0 with the RTL and settings of r24 (four threads) and gave the same layout, cell for cell.
+``signoff run signoff/urpf_b0.toml --record`` then gave SIGNOFF PASS with the pending list empty, and wrote B0's
+rows of runs/signoff.csv::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        4 of 4 items passed
+    figures: bench_lookup_mps=1200.5 bench_latency_cycles=25 synth_cells=16920 die_area_um2=51074 ...
+      power_mw=98.915 period_ns=0.833 setup_slack_ns=0.04928 hold_slack_ns=0.014846
+    SIGNOFF PASS urpf_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen table holds ports, pins, pin order and outline to A0's final DEF (0 changes each).
+
+=========================  =========  =========  =========  ===========
+Stage (flow's report)      clk_core   clk_ctrl   hold       cells
+=========================  =========  =========  =========  ===========
+placement (ideal clock)    +2.1 ps    +31.7 ps   +1.5 ps    20,666
+clock tree                 +22.9 ps   +14.1 ps   +25.0 ps   24,520
+global route               +35.0 ps   +45.4 ps   +24.8 ps   24,762
+routed                     +44.4 ps   +53.7 ps   +11.2 ps   24,762
+sign-off                   +49.3 ps (both clocks) +14.8 ps
+=========================  =========  =========  =========  ===========
+
+Global route ended with no overflow; its incremental passes after repair rerouted what they left, and the
+detailed router left no marker.
+
+Worst setup endpoints
+---------------------
+
+``make b0-setup-report`` with sign-off's SS parasitics, worst of each class (the flow's timer reads up to a few ps
+worse than sign-off's):
+
+==============================  ==========  ===============================================================
+Class                           Slack (ps)  Path
+==============================  ==========  ===============================================================
+scan-enable tree                +50.9       ``scan_en`` to the test enable of ``u_regs.u_set_gate``, 10 buffers
+clk_core register to register   +55.6       ``u_level4.count_base[2]`` to ``u_level5.read_result[11]``, 7 full adders
+SRAM input                      +59.9       ``u_level9.count_partial[26]`` to ``u_leaf.u_bank2`` ``ce_in``
+port (scan)                     +74.2       ``spare_15_flop`` to ``scan_out[15]``
+SRAM output                     +91.5       level 8's node SRAM to ``u_level8.count_partial[20]``
+port (verdict)                  +105.0      ``u_verdict.out_valid`` to ``vrd_pass``
+crossing                        +125.8      ``u_regs.leaf_base_q[3]`` to ``u_update.cmd_done``
+port (lookup)                   +185.9      ``lkup_family`` to ``u_ingress.ingress_key[95]``
+port (AXI4-Lite)                +386.4      ``s_axi_wvalid`` to ``u_regs.write_strobe_q[1]``
+port (irq)                      +510.1      ``u_rst_ctrl.stage2`` to ``irq``
+clk_ctrl register to register   +723.1      ``u_regs.core_rst_q`` to ``u_axi.rdata_q[1]``
+write bus                       +868.6      ``u_update.wr_data_q[97]`` to level 1's node SRAM ``wd_in[97]``
+==============================  ==========  ===============================================================
+
+Against r16's projection to B0 the SRAM output class gained 166 ps, the SRAM input class 141 ps and the
+register-to-register class 73 ps.
+
+Worst hold endpoints
+--------------------
+
+``make b0-hold-report`` at FF with sign-off's FF parasitics, functional mode (shift mode reads the same):
+
+====================  ==========  ==================================================================
+Class or port group   Slack (ps)  Worst endpoint (startpoint)
+====================  ==========  ==================================================================
+AXI write inputs      16.7        ``u_regs.write_leaf_q[4]/D`` (``s_axi_awaddr[4]``)
+scan inputs           17.3        ``spare_50_flop/SI`` (``scan_in[0]``)
+scan chain            20.3        ``u_level4.count_tag[9]/SI``
+register to register  22.2        ``u_set.read_iif[5]/D``
+AXI read inputs       22.2        ``u_regs.read_leaf_q[28]/D`` (``s_axi_araddr[3]``)
+SRAM pin              23.5        ``u_leaf.u_bank3`` ``ce_in``
+lookup inputs         25.9        ``u_ingress.ingress_tag[9]/D`` (``lkup_tag[9]``)
+====================  ==========  ==================================================================
+
+Sign-off's worst hold, +14.8 ps, is the scan-input path above (``scan_in[0]`` to ``spare_50_flop/SI``, behind two
+hold buffers). The two timers take the input delay from the mean arrival at different reference pins, which
+moves port paths by a few ps.
+
+Own checks
+----------
+
+* Floorplan: utilization 52.3% placed, 20 macros in A0's columns, 4,133 scan flops on 16 chains of at most 600,
+  71 spare clusters, every core point within 26.2 um of one. Its bad case fails.
+* Clock tree, finished layout: insertion 288.5 ps at SS (the deepest sink is a level's SRAM behind its gate),
+  skew 21.7 ps over both clocks, port registers within 8.1 ps of the mean, every one of the 112 nets above the
+  leaves with the double-spacing rule. Both bad cases fail.
+* Final: SLVT 10.1% of 24,762 cells, utilization 53.0%, spares 2.20% of cell area in 71 clusters of A0's contents
+  with no spare in use, every core point within 26.2 um. The setup kept for the A1 change is not checked, since B0
+  holds A1's function. The bad case fails on SLVT and spares.
+* Four-state reset simulation of B0's RTL and final netlist, and scan shift of all 16 chains of the final
+  netlist: pass.
+* Drop at the other three alignments (``make b0-ir-alignments``), each a power and ir run of its own:
+
+==============  ========  ========  =========================================
+Alignment (um)  VDD       VSS       Worst point of the weaker rail
+==============  ========  ========  =========================================
+(0, 0)          0.82%     2.13%     ``u_set.u_bank1`` (sign-off run)
+(50, 0)         2.05%     0.74%     ``u_leaf.u_bank2``
+(0, 50)         0.72%     2.02%     ``u_set.u_bank0``
+(50, 50)        2.13%     0.76%     ``u_set.u_bank1``
+==============  ========  ========  =========================================
+
+The same target checks that B0's grid gives A0's feed points at the origin, byte for byte.
+
+Not checked
+-----------
+
+* Power and drop depend on the workload's use of the SRAMs (r18).
+* The scan-enable tree is now the worst setup class. It is built by timing repair, as in A0, and was not changed.

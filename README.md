@@ -1,9 +1,10 @@
 # Ejea-uRPF
 
 Ejea-uRPF is the unicast reverse-path-forwarding check engine of a service-provider line card, one instance for each
-400 Gb/s port group. It takes one source-address lookup per cycle at 1.0 GHz, walks a nine-level multibit trie held
-in 20 single-port SRAM macros, and returns a pass or fail verdict 25 cycles later. Software programs the tables,
-reads the counters and takes the interrupt over AXI4-Lite at 500 MHz. The block is hardened flat in ASAP7.
+400 Gb/s port group. It takes one source-address lookup per cycle, walks a nine-level multibit trie held in 20
+single-port SRAM macros, and returns a pass or fail verdict 25 cycles later. Software programs the tables, reads the
+counters and takes the interrupt over AXI4-Lite at half the lookup clock. The block is hardened flat in ASAP7, at
+1.0 GHz (A0 and its metal stepping A1) and at 1.2 GHz (B0).
 
 ![Routed layout: cells in grey, macros by table, clock wires by layer](doc/images/layout.png)
 
@@ -11,44 +12,49 @@ The picture (make picture) is the routed A0 layout of run r16, drawn without the
 wires: standard cells in grey, the 20 SRAM macros framed and named by table, and the clock tree's wires coloured by
 layer (M4 blue, M5 red, M6 green, M7 orange). A1 differs from it only in a few wires from V1 up.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 ships two revisions of one layout. A0 is the base layout. A1 is a metal-only stepping of it in which
-a loose lookup that ends on the null-route set fails, a sticky empty-set flag raises the interrupt, and
-`STATUS` bit 8 reads 1 (see the interface notes for the register map of each revision). Both give SIGNOFF PASS with
-an empty pending list, and `signoff run --release` passes for both configurations.
+Release 1.1 adds B0 to the two revisions of release 1.0. A0 is the base layout at 1.0 GHz. A1 is a metal-only
+stepping of it in which a loose lookup that ends on the null-route set fails, a sticky empty-set flag raises the
+interrupt, and `STATUS` bit 8 reads 1 (see the interface notes for the register map of each revision). B0 is a new
+layout of A1's function at 1.2 GHz in A0's outline, with A0's pins and pin order, so that its abstract is the same
+file as A0's. Its SRAM clocks are gated, which keeps the static drop within 3% at the faster clock (runs r18 and
+r21). All three give SIGNOFF PASS with an empty pending list.
 
 ## Targets and results
 
 Figures come from the sign-off runs recorded in runs/signoff.csv (A0: run r16 on the flow of commit ed2c874; A1:
-run r17, made from that layout) and from the project's own checks on the same layouts, unless the row says
-otherwise.
+run r17, made from that layout; B0: run r26 on commit a5da77b) and from the project's own checks on the same
+layouts, unless the row says otherwise. B0's targets are those of the specification's 1.2 GHz grade.
 
-| Target | Specification | A0 | A1 | Source |
-|---|---|---|---|---|
-| Lookup rate | 1,000 M/s | 1,000 M/s | 1,000 M/s | bench, workload run |
-| Latency, request to verdict | at most 38 cycles | 25 cycles | 25 cycles | bench, every run |
-| Setup at SS, both modes | 0 ps slack | +86.3 ps | +86.3 ps | sign-off |
-| Hold at FF, SS and TT, both modes | 0 ps slack | +10.9 ps | +10.6 ps | sign-off |
-| Clock insertion at SS with derate | at most 350 ps | 265 ps | 265 ps (tree frozen) | clock-tree check |
-| Clock skew | at most 80 ps | 17.4 ps over both clocks | unchanged | clock-tree check, sign-off frozen |
-| Port registers from mean arrival | within 35 ps (plan) | 6.7 ps | unchanged | clock-tree check |
-| Clock nets above the leaves with the double-spacing rule | all | 82 of 82 | unchanged | clock-tree check |
-| SLVT share | at most 32% of cells | 8.3% | 8.3% | final check |
-| Utilization | 52% at the start | 51.9% placed, 52.2% routed | 52.2% | floorplan and final checks |
-| Die area (outline fixed at RTL freeze) | 50,500 to 51,100 um2 | 51,074 um2 | 51,074 um2 | sign-off goals |
-| Signal layers | M2 to M7 | M2 to M7 | M2 to M7, no M1 wire | sign-off routing, layout XOR |
-| Static IR drop per rail | at most 3% | 1.05% VDD, 2.74% VSS | 1.05%, 2.74% | sign-off |
-| Scan chains | at most 600 flops | 16 chains, at most 270 | same chains | scan shift simulation |
-| Spare cells | at least 2% of cell area, 30 um cover | 2.32%, 26.5 um | 13 spares used | final check on the routed layout |
-| Setup kept at the A1 endpoints | at least 300 ps | 509 ps (read data) | 394 ps after the change | final check, ECO report |
-| Cells added, removed, resized, moved by A1 | 0 | | 0, 0, 0, 0 | sign-off frozen and goals |
-| Power on the workload | (no limit) | 130 mW, 123 mW in the SRAMs | 130 mW | sign-off |
-| Cells | about 48,000 (estimate) | 15,637 synthesized, 19,993 routed | 15,668 synthesized | sign-off |
+| Target | A0 and A1 target | A0 | A1 | B0 target | B0 | Source |
+|---|---|---|---|---|---|---|
+| Lookup rate | 1,000 M/s | 1,000 M/s | 1,000 M/s | 1,200 M/s | 1,200 M/s | bench, workload run |
+| Latency, request to verdict | at most 38 cycles | 25 cycles | 25 cycles | at most 38 cycles | 25 cycles | bench, every run |
+| Setup at SS, both modes | 0 ps slack | +86.3 ps | +86.3 ps | 0 ps slack at 0.833 ns | +49.3 ps | sign-off |
+| Hold at FF, SS and TT, both modes | 0 ps slack | +10.9 ps | +10.6 ps | 0 ps slack | +14.8 ps | sign-off |
+| Clock insertion at SS with derate | at most 350 ps | 265 ps | 265 ps (tree frozen) | at most 350 ps | 288.5 ps | clock-tree check |
+| Clock skew | at most 80 ps | 17.4 ps over both clocks | unchanged | at most 80 ps | 21.7 ps | clock-tree check, sign-off frozen |
+| Port registers from mean arrival | within 35 ps (plan) | 6.7 ps | unchanged | within 35 ps (plan) | 8.1 ps | clock-tree check |
+| Clock nets above the leaves with the double-spacing rule | all | 82 of 82 | unchanged | all | 112 of 112 | clock-tree check |
+| SLVT share | at most 32% of cells | 8.3% | 8.3% | at most 32% | 10.1% | final check |
+| Utilization | 52% at the start | 51.9% placed, 52.2% routed | 52.2% | A0's core | 52.3% placed, 53.0% routed | floorplan and final checks |
+| Die area | 50,500 to 51,100 um2 | 51,074 um2 | 51,074 um2 | A0's outline, 50,500 to 51,100 um2 | 51,074 um2, outline, ports, pins and pin order as A0 | sign-off goals and frozen |
+| Abstract (LEF) | | | same file as A0's | same pins as A0 | same file as A0's | make views |
+| Signal layers | M2 to M7 | M2 to M7 | M2 to M7, no M1 wire | up to M7 | M2 to M7 | sign-off routing, layout XOR |
+| Static IR drop per rail, four bump alignments | at most 3% | 2.74% worst | 2.74% worst | at most 3%, SRAM figures x1.2 | 2.13% worst | sign-off, B0 alignments |
+| Scan chains | at most 600 flops | 16 chains, at most 270 | same chains | at most 600 | 16 chains, 4,133 flops | scan shift simulation |
+| Spare cells | at least 2% of cell area, 30 um cover | 2.32%, 26.5 um | 13 spares used | the same, on the routed layout | 2.20%, 26.2 um | final check |
+| Setup kept at the A1 endpoints | at least 300 ps | 509 ps (read data) | 394 ps after the change | (A1 function in the base) | not checked | final check, ECO report |
+| Cells added, removed, resized, moved by A1 | 0 | | 0, 0, 0, 0 | | | sign-off frozen and goals |
+| Power on the workload | (no limit) | 130 mW, 123 mW in the SRAMs | 130 mW | (no limit) | 98.9 mW | sign-off |
+| Cells | about 48,000 (estimate) | 15,637 synthesized, 19,993 routed | 15,668 synthesized | | 16,920 synthesized, 24,762 routed | sign-off, flow |
 
 The IR and power figures are estimates, since the SRAM macros have only a typical view and their power is the
 specification's figure plus that view's. The IR figures also assume that the chip's bumps land on 30 um pads over
-the block, at one of four alignments that the integration notes give (Power); all four read within 3% (run r14).
+the block, at one of four alignments that the integration notes give (Power). A0's four alignments were run in
+r14 and B0's in r26 (`make b0-ir-alignments`). B0's power on the workload is below A0's because B0 stops each
+SRAM's clock in idle cycles (r18, r21), so it depends more on how deep the lookups reach.
 
 ## Status
 
