@@ -11,15 +11,15 @@ include eco/a1.mk
 include flow/b0.mk
 include flow/setup_report.mk
 
-.PHONY: all ci ci-function ci-a1 ci-early ci-equiv ci-reset signoff signoff-run signoff-own
+.PHONY: all ci ci-function ci-a1 ci-b0 ci-early ci-equiv ci-reset signoff signoff-run signoff-own
 
 all: place
 
 # LANDING CHECKS
-# Function (lock, design, bench, coverage, mutants), the A1 patch and bench, the flow through placement, the
-# equivalence of the placed netlist, the early sign-off of the placed design, the floorplan rules and the reset
-# simulation.
-CI_STEPS = ci-function ci-a1 place ci-equiv ci-early floorplan-check ci-reset
+# Function (lock, design, bench, coverage, mutants), the A1 patch and bench, the B0 RTL and the A1 bench on
+# it, the flow through placement, the equivalence of the placed netlist, the early sign-off of the placed
+# design, the floorplan rules and the reset simulation.
+CI_STEPS = ci-function ci-a1 ci-b0 place ci-equiv ci-early floorplan-check ci-reset
 
 ci:
 	@passed=0; failed=0; \
@@ -37,6 +37,10 @@ ci-function:
 # The A1 patch must apply, and the A1 bench must pass on the patched copy.
 ci-a1: a1-rtl
 	signoff run signoff/urpf_a1.toml --only design,bench --out $(A1_WORK)/signoff-function
+
+# B0's RTL must build, and the A1 bench must pass on it at 0.833 ns.
+ci-b0: b0-rtl
+	signoff run signoff/urpf_b0.toml --only design,bench --out $(B0_WORK)/signoff-function
 
 ci-equiv: $(FLOW_WORK)/place.done
 	$(MAKE) --no-print-directory equiv-placed PLACED_DEF=$(PLACED_DEF)
@@ -94,19 +98,21 @@ final-check-selftest:
 
 # SIGN-OFF
 # The whole flow from a clean build folder to GDS, the sign-off command, and the project's own checks of
-# what it does not measure, for A0 and then for A1 made on that layout. Every step runs; the target fails if
+# what it does not measure, for A0, for A1 made on that layout, and for B0. Every step runs; the target fails if
 # any failed.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 SIGNOFF_OWN = reset-sim-rtl reset-sim-final reset-selftest scan-shift-final scan-selftest equiv-selftest \
 	floorplan-check clock-tree-final final-check final-check-selftest views views-selftest hold-report
 A1_OWN = bench-a1-on-a0 a1-equiv a1-equiv-selftest a1-xor a1-xor-selftest a1-reset-sim a1-scan-shift a1-final-check \
 	a1-views
+B0_OWN = b0-floorplan-check b0-clock-tree b0-final-check b0-final-check-selftest b0-reset-sim b0-scan-shift \
+	b0-ir-alignments b0-views b0-hold-report b0-setup-report
 
 signoff:
-	rm -rf $(FLOW_WORK) $(CHECKS_DIR) $(A1_WORK) $(A1_VIEWS_DIR)
+	rm -rf $(FLOW_WORK) $(CHECKS_DIR) $(A1_WORK) $(A1_VIEWS_DIR) $(B0_WORK) $(B0_VIEWS_DIR)
 	$(MAKE) --no-print-directory gds
 	@failed=0; \
-	for step in signoff-run $(SIGNOFF_OWN) a1-signoff-run $(A1_OWN); do \
+	for step in signoff-run $(SIGNOFF_OWN) a1-signoff-run $(A1_OWN) b0-signoff-run $(B0_OWN); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \
 	done; \

@@ -51,8 +51,8 @@ Drop on VDD                 1.26%          0.84%
 Drop on VSS                 3.27%          1.92%
 ==========================  =============  =============
 
-The gates cut 59.8 mW (38%) of the block's power, close to the 59.5 mW that r18 foretold from the activity, and
-the drop on the weaker rail by 41%.
+The gates cut 59.8 mW (38%) of the block's power, or 95 mA of supply current at 0.63 V, close to the 59.5 mW that
+r18 foretold from the activity, and the drop on the weaker rail by 41%.
 
 The gates cost setup on the four leaf banks. A bank's ``ce`` comes from bits 11:10 of level 9's sum, the last
 bits of its carry chain, and in r22 that path ended at the gate's enable (+12.1 ps)::
