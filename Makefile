@@ -10,6 +10,7 @@ include tools/checks.mk
 include eco/a1.mk
 include flow/b0.mk
 include flow/setup_report.mk
+include tools/equiv_b0.mk
 
 .PHONY: all ci ci-function ci-a1 ci-b0 ci-early ci-equiv ci-reset signoff signoff-run signoff-own
 
@@ -105,7 +106,7 @@ SIGNOFF_OWN = reset-sim-rtl reset-sim-final reset-selftest scan-shift-final scan
 	floorplan-check clock-tree-final final-check final-check-selftest views views-selftest hold-report
 A1_OWN = bench-a1-on-a0 a1-equiv a1-equiv-selftest a1-xor a1-xor-selftest a1-reset-sim a1-scan-shift a1-final-check \
 	a1-views
-B0_OWN = b0-floorplan-check b0-clock-tree b0-final-check b0-final-check-selftest b0-reset-sim b0-scan-shift \
+B0_OWN = b0-rtl-equiv b0-rtl-equiv-selftest b0-floorplan-check b0-clock-tree b0-final-check b0-final-check-selftest b0-reset-sim b0-scan-shift \
 	b0-ir-alignments b0-views b0-hold-report b0-setup-report
 
 signoff:
