@@ -73,6 +73,62 @@ set stage). These come from registers within two gates. ``ce_in`` keeps the exac
 other wrappers keep the gate on ``ce`` with ``ce_in`` high, since their ``ce`` comes from registers too. The leaf
 banks now see a clock edge on every leaf read, not only on reads of their own bank.
 
+The 20 worst endpoints of r22, where the leaf banks' gates lead:
+
+====  ==========  =============================  =========================================  =======================================  ======  =============================================================================================
+Rank  Slack (ps)  Class                          Startpoint                                 Endpoint                                 Stages  Cells on the path
+====  ==========  =============================  =========================================  =======================================  ======  =============================================================================================
+1     12.1        clk_core register to register  u_level9.count_base[0]                     u_leaf.u_bank2.u_clock_gate.u_cell/ENA   13      FAx1 x4, AND2x2 x2, AOI21x1 x2, INVx1 x1, OA21x2 x1, NAND2x1 x1, AO32x1 x1, OR2x2 x1
+2     21.1        port scan                      u_regs.g_leaf_group[3].group_leaves_q[82]  scan_out[13]                             4       INVx2 x2, AND2x2 x1, BUFx2 x1
+3     22.5        SRAM output                    u_level3 node SRAM/rd_out[44]              u_level3.count_partial[23]/D             7       FAx1 x3, AO32x1 x1, OR2x2 x1, OA33x2 x1, INVx2 x1
+4     25.1        SRAM output                    u_level5 node SRAM/rd_out[35]              u_level5.count_partial[17]/D             9       FAx1 x3, INVx1 x2, NAND2x1 x1, NOR2x1 x1, AO221x1 x1, AO332x1 x1
+5     26.9        scan-enable tree               scan_en                                    spare_6_flop/SE                          7       BUFx6f x2, BUFx4 x1, INVx6 x1, INVx1 x1, BUFx2 x1, BUFx3 x1
+6     27.3        SRAM input                     u_level4.count_base[2]                     u_level5 node SRAM/addr_in[5]            12      FAx1 x6, INVx1 x3, OR2x2 x1, AO32x1 x1, BUFx2 x1
+7     33.4        scan-enable tree               scan_en                                    spare_14_flop/SE                         7       BUFx6f x2, BUFx4 x1, INVx6 x1, INVx1 x1, BUFx2 x1, BUFx3 x1
+8     33.7        clk_core register to register  u_counters.g_counter[3].low_q[6]           u_counters.g_counter[3].low_q[27]/D      12      OR4x1 x5, AND2x2 x3, INVx2 x1, AND5x1 x1, INVx1 x1, OA211x2 x1
+9     34.6        scan-enable tree               scan_en                                    u_regs.g_leaf_group[1].u_gate.u_cell/SE  8       INVx6 x3, BUFx6f x2, INVx8 x2, INVx1 x1
+10    34.8        scan-enable tree               scan_en                                    u_regs.g_leaf_group[4].u_gate.u_cell/SE  9       INVx6 x3, INVx8 x2, INVx2 x2, BUFx6f x1, INVx5 x1
+11    34.9        scan-enable tree               scan_en                                    u_regs.g_leaf_group[5].u_gate.u_cell/SE  9       INVx6 x3, INVx8 x2, INVx2 x2, BUFx6f x1, INVx5 x1
+12    35.0        clk_core register to register  u_counters.g_counter[0].low_q[7]           u_counters.g_counter[0].low_q[31]/D      13      OR4x1 x4, OR2x2 x2, INVx2 x1, AND3x1 x1, INVx1 x1, NOR2x1 x1, NAND2x1 x1, OR3x1 x1, XOR2x1 x1
+13    35.7        SRAM output                    u_level5 node SRAM/rd_out[21]              u_level5.count_partial[11]/D             7       FAx1 x3, AO32x1 x1, OR2x2 x1, OA33x2 x1, INVx1 x1
+14    35.9        SRAM output                    u_level4 node SRAM/rd_out[44]              u_level4.count_partial[22]/D             8       FAx1 x3, AO32x1 x2, BUFx2 x1, OR2x2 x1, XOR2x1 x1
+15    37.4        scan-enable tree               scan_en                                    u_regs.u_set_gate.u_cell/SE              8       INVx6 x3, BUFx6f x2, INVx8 x2, INVx1 x1
+16    37.5        SRAM output                    u_level3 node SRAM/rd_out[32]              u_level3.count_partial[17]/D             8       FAx1 x3, NAND2x1 x1, AND2x2 x1, INVx1 x1, OA211x2 x1, OA332x1 x1
+17    37.5        scan-enable tree               scan_en                                    u_regs.u_node_gate.u_cell/SE             8       INVx6 x3, BUFx6f x2, INVx8 x2, INVx1 x1
+18    37.7        scan-enable tree               scan_en                                    u_regs.g_leaf_group[3].u_gate.u_cell/SE  9       INVx6 x3, INVx8 x2, BUFx6f x1, INVx5 x1, INVx1 x1, INVx4 x1
+19    37.7        SRAM output                    u_level9 node SRAM/rd_out[113]             u_level9.count_partial[26]/D             8       AO32x1 x2, FAx1 x2, INVx1 x2, NOR2x1 x1, AND3x1 x1
+20    37.8        scan-enable tree               scan_en                                    u_regs.g_leaf_group[2].u_gate.u_cell/SE  9       INVx6 x3, INVx8 x2, BUFx6f x1, INVx5 x1, INVx1 x1, INVx4 x1
+====  ==========  =============================  =========================================  =======================================  ======  =============================================================================================
+
+and of r23, with the early enable:
+
+====  ==========  =============================  ========================================  ==============================  ======  ================================================================================================
+Rank  Slack (ps)  Class                          Startpoint                                Endpoint                        Stages  Cells on the path
+====  ==========  =============================  ========================================  ==============================  ======  ================================================================================================
+1     23.9        clk_core register to register  u_level8.count_partial[20]                u_level9.read_result[11]/D      14      FAx1 x7, NOR2x1 x2, INVx1 x2, OR2x2 x1, OR3x1 x1, XNOR2x2 x1
+2     28.8        SRAM input                     u_level9.count_partial[1]                 u_leaf.u_bank2 SRAM/ce_in       16      FAx1 x6, INVx1 x3, AND2x2 x1, OA21x2 x1, OR3x2 x1, NOR2x1 x1, XNOR2x2 x1, AO21x1 x1, BUFx3 x1
+3     31.0        SRAM input                     u_level9.count_partial[1]                 u_leaf.u_bank1 SRAM/ce_in       15      FAx1 x6, INVx1 x2, AND2x2 x1, OA21x2 x1, OR3x2 x1, NOR2x1 x1, AOI21x1 x1, AO32x2 x1, BUFx2 x1
+4     33.3        SRAM input                     u_level4.count_base[0]                    u_level5 node SRAM/addr_in[4]   9       FAx1 x5, INVx1 x2, OR2x2 x1, AO32x1 x1
+5     36.1        clk_core register to register  u_level8.count_partial[20]                u_level9.read_result[10]/D      14      FAx1 x7, NOR2x1 x2, INVx1 x2, OR2x2 x1, OR3x1 x1, AOI21x1 x1
+6     36.1        clk_core register to register  u_level3.count_partial[14]                u_level4.read_result[11]/D      17      FAx1 x7, INVx2 x3, INVx1 x2, BUFx2 x1, OR2x2 x1, AND3x1 x1, OR3x1 x1, XOR2x1 x1
+7     37.2        clk_core register to register  u_level5.count_partial[29]                u_level6.read_result[11]/D      13      FAx1 x7, NOR2x1 x2, INVx1 x2, OR4x1 x1, XNOR2x1 x1
+8     37.4        SRAM input                     u_level9.count_partial[1]                 u_leaf.u_bank3 SRAM/addr_in[6]  14      FAx1 x6, INVx1 x2, INVx2 x2, AND2x2 x1, OA21x2 x1, XOR2x2 x1, AO32x1 x1
+9     37.9        clk_core register to register  u_level5.count_partial[29]                u_level6.read_result[9]/D       13      FAx1 x7, NOR2x1 x2, INVx1 x2, OR2x2 x1, XNOR2x2 x1
+10    37.9        SRAM input                     u_level9.count_partial[1]                 u_leaf.u_bank3 SRAM/ce_in       14      FAx1 x6, INVx1 x2, AND2x2 x1, OA21x2 x1, OR3x2 x1, NOR2x1 x1, AOI21x1 x1, AO32x2 x1
+11    38.0        SRAM input                     u_level9.count_partial[1]                 u_leaf.u_bank2 SRAM/addr_in[6]  14      FAx1 x6, INVx1 x2, INVx2 x2, AND2x2 x1, OA21x2 x1, XOR2x2 x1, AO32x1 x1
+12    39.9        clk_core register to register  u_set.read_bank                           u_set.check_empty/D             13      INVx2 x4, INVx3 x3, OR4x1 x2, OR5x1 x2, AO32x1 x1, INVx1 x1
+13    40.4        clk_core register to register  u_level3.count_partial[14]                u_level4.read_result[10]/D      17      FAx1 x7, INVx2 x3, INVx1 x2, BUFx2 x1, OR2x2 x1, AND3x1 x1, OR3x1 x1, AO32x1 x1
+14    43.4        SRAM output                    u_level8 node SRAM/rd_out[52]             u_level8.count_base[11]/D       9       AO33x2 x1, AO331x1 x1, OR4x1 x1, OR5x1 x1, INVx1 x1, AND2x2 x1, BUFx6f x1, OA21x2 x1, AO332x1 x1
+15    44.1        SRAM input                     u_level9.count_partial[1]                 u_leaf.u_bank1 SRAM/addr_in[6]  14      FAx1 x6, INVx1 x2, INVx2 x2, AND2x2 x1, OA21x2 x1, XOR2x2 x1, AO32x1 x1
+16    44.3        clk_core register to register  u_level7.count_partial[8]                 u_level8.read_result[11]/D      14      FAx1 x5, INVx1 x3, MAJx2 x2, AND2x2 x1, OR4x1 x1, NOR2x1 x1, XNOR2x2 x1
+17    45.3        port scan                      u_regs.g_leaf_group[7].group_leaves_q[8]  scan_out[11]                    4       BUFx3 x2, AND2x2 x1, BUFx2 x1
+18    45.7        clk_core register to register  u_level4.count_base[0]                    u_level5.read_result[11]/D      13      FAx1 x7, OR2x2 x2, INVx1 x1, OR3x1 x1, NOR2x1 x1, XNOR2x1 x1
+19    46.2        SRAM output                    u_level4 node SRAM/rd_out[44]             u_level4.count_partial[17]/D    8       OR4x1 x2, AO33x2 x1, AO331x1 x1, OR2x2 x1, BUFx6f x1, OA211x2 x1, OA332x1 x1
+20    46.4        SRAM output                    u_level4 node SRAM/rd_out[44]             u_level4.count_partial[24]/D    8       OR4x1 x2, AO33x2 x1, AO331x1 x1, OR2x2 x1, BUFx6f x1, OA211x2 x1, OA332x1 x1
+====  ==========  =============================  ========================================  ==============================  ======  ================================================================================================
+
+r24 is the layout of r26, whose endpoints that record gives.
+
 Hold margin (r24, r25)
 ----------------------
 
@@ -85,3 +141,5 @@ Not checked
 
 * Runs r20, r22 to r25 were not run through sign-off. r21's sign-off is the only one before the final run.
 * The SLVT share of r25 was not read. r24's layout is r26's, built again by make.
+* The setup report by class was run on r21 and r22 to r24 only, and its 20 worst endpoints are kept here for r22
+  and r23; r21's were overwritten with its folder.

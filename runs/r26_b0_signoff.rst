@@ -52,6 +52,33 @@ clk_ctrl register to register   +723.1      ``u_regs.core_rst_q`` to ``u_axi.rda
 write bus                       +868.6      ``u_update.wr_data_q[97]`` to level 1's node SRAM ``wd_in[97]``
 ==============================  ==========  ===============================================================
 
+The 20 worst endpoints:
+
+====  ==========  =============================  ==========================  =============================================  ======  =============================================================================================
+Rank  Slack (ps)  Class                          Startpoint                  Endpoint                                       Stages  Cells on the path
+====  ==========  =============================  ==========================  =============================================  ======  =============================================================================================
+1     50.9        scan-enable tree               scan_en                     u_regs.u_set_gate.u_cell/SE                    10      INVx8 x6, BUFx6f x2, INVx6 x2
+2     53.2        scan-enable tree               scan_en                     u_regs.g_leaf_group[4].u_gate.u_cell/SE        10      INVx8 x6, BUFx6f x2, INVx6 x2
+3     53.5        scan-enable tree               scan_en                     u_regs.g_leaf_group[5].u_gate.u_cell/SE        10      INVx8 x6, BUFx6f x2, INVx6 x2
+4     53.7        scan-enable tree               scan_en                     u_regs.g_leaf_group[6].u_gate.u_cell/SE        10      INVx8 x6, BUFx6f x2, INVx6 x2
+5     54.2        scan-enable tree               scan_en                     u_regs.u_dp_gate.u_cell/SE                     11      INVx8 x6, BUFx6f x3, INVx6 x2
+6     55.6        clk_core register to register  u_level4.count_base[2]      u_level5.read_result[11]/D                     13      FAx1 x7, OR2x2 x2, INVx1 x1, OR3x1 x1, NOR2x1 x1, XNOR2x1 x1
+7     56.2        scan-enable tree               scan_en                     u_regs.g_leaf_group[7].u_gate.u_cell/SE        10      INVx8 x6, BUFx6f x2, INVx6 x2
+8     56.2        scan-enable tree               scan_en                     u_regs.g_leaf_group[0].u_gate.u_cell/SE        10      INVx8 x6, BUFx6f x2, INVx6 x2
+9     56.3        scan-enable tree               scan_en                     u_regs.g_leaf_group[1].u_gate.u_cell/SE        10      INVx8 x6, BUFx6f x2, INVx6 x2
+10    56.5        scan-enable tree               scan_en                     u_regs.g_leaf_group[3].u_gate.u_cell/SE        10      INVx8 x6, BUFx6f x2, INVx6 x2
+11    56.8        scan-enable tree               scan_en                     u_regs.u_node_gate.u_cell/SE                   10      INVx8 x6, INVx6 x2, BUFx6f x1, BUFx3 x1
+12    58.7        scan-enable tree               scan_en                     u_counters.g_counter[0].u_high_gate.u_cell/SE  14      INVx8 x6, INVx6 x3, BUFx6f x1, BUFx12f x1, INVx4 x1, INVx2 x1, INVx1 x1
+13    59.4        scan-enable tree               scan_en                     spare_15_flop/SE                               12      INVx4 x4, BUFx6f x2, INVx3 x2, INVx1 x2, BUFx2 x1, BUFx3 x1
+14    59.8        scan-enable tree               scan_en                     u_counters.g_counter[4].u_high_gate.u_cell/SE  12      INVx8 x6, INVx6 x3, BUFx6f x1, BUFx12f x1, INVx4 x1
+15    59.9        SRAM input                     u_level9.count_partial[26]  u_leaf.u_bank2 SRAM/ce_in                      16      FAx1 x6, INVx1 x3, AND2x2 x1, OA21x2 x1, OR3x2 x1, NOR2x1 x1, XNOR2x2 x1, AO21x2 x1, BUFx3 x1
+16    61.0        SRAM input                     u_level4.count_base[2]      u_level5 node SRAM/addr_in[4]                  9       FAx1 x5, INVx1 x2, OR2x2 x1, AO32x1 x1
+17    61.1        scan-enable tree               scan_en                     u_regs.set_slots_q[35]/SE                      13      INVx8 x6, INVx6 x3, BUFx3 x2, BUFx6f x1, INVx1 x1
+18    61.1        scan-enable tree               scan_en                     u_regs.set_slots_q[37]/SE                      13      INVx8 x6, INVx6 x3, BUFx3 x2, BUFx6f x1, INVx1 x1
+19    61.2        scan-enable tree               scan_en                     u_regs.set_slots_q[36]/SE                      13      INVx8 x6, INVx6 x3, BUFx3 x2, BUFx6f x1, INVx1 x1
+20    61.2        scan-enable tree               scan_en                     u_regs.set_slots_q[34]/SE                      13      INVx8 x6, INVx6 x3, BUFx3 x2, BUFx6f x1, INVx1 x1
+====  ==========  =============================  ==========================  =============================================  ======  =============================================================================================
+
 Against r16's projection to B0 the SRAM output class gained 166 ps, the SRAM input class 141 ps and the
 register-to-register class 73 ps.
 
