@@ -58,32 +58,42 @@ SRAM's clock in idle cycles (r18, r21), so it depends more on how deep the looku
 
 ## Status
 
-Closed. `make signoff` from an empty build folder on commit 4f6e866 rebuilt A0 and A1 and gave SIGNOFF PASS for
-both (the recorded figures matched), and every own check passed with each bad case failing; the A1 runs were seen
-to fail on A0 (make bench-a1-on-a0, since added to make signoff). `signoff run --release` passed for
-signoff/urpf.toml and signoff/urpf_a1.toml on the same layouts (commit f46b81b). Closed in detail:
+Closed for A0, A1 and B0. `signoff run --release` passed for signoff/urpf_b0.toml on the B0 layout of run r26,
+as it did for signoff/urpf.toml and signoff/urpf_a1.toml in release 1.0 (commit f46b81b). `make signoff` from an
+empty build folder (MAKE_SIGNOFF_COMMIT) rebuilt A0, A1 and B0, gave SIGNOFF PASS for all three at their recorded
+figures, and passed every own check, each bad case failing. Closed in detail:
 
 - A0: specification, RTL (frozen at commit a85dd22), reference model and bench; the clock stage with its
-  routing rule and layers (r13); the hold endpoints by class and the port groups' margins (r16); the spares
-  measured on the routed layout; the write-bus fault that the bench's assertion catches; the IR drop at four bump
-  alignments (r14).
+  routing rule and layers (r13); the hold endpoints by class and the port groups' margins (r16); the worst setup
+  endpoints by class at B0's clocks (r16); the spares measured on the routed layout; the write-bus fault that the
+  bench's assertion catches; the IR drop at four bump alignments (r14).
 - A1: specification, RTL patch (eco/a1.patch), the A1 bench runs (passing on A1 and failing on A0), mutants on
   the patched RTL, the metal change as make stages on A0's routed database, equivalence of the A1 layout with the
   patched RTL, the four-state reset simulation and scan shift of the A1 netlist, the A1 sign-off with its frozen
   table, the layout XOR (differences from V1 up only) and the hand-off views of both revisions (the abstracts
   are the same file).
+- B0: the 1.2 GHz specification (plan, B0 section) and constraints; the drop of A0's layout at B0's clocks and
+  where its current goes (r18); the released flow at the new clocks (r19); the RTL changes for the read and count
+  stages and the SRAM clock gates (rtl_b0/, r20 to r25), with the locked bench passing unchanged and the RTL
+  proved equal to A1's by the equivalence tool (`make b0-rtl-equiv`); the B0 sign-off with ports, pins, pin
+  order and outline frozen to A0's routed layout (r26); the drop at all four alignments; the floorplan,
+  clock-tree and final checks, reset simulation and scan shift of the final netlist; and B0's views, whose
+  abstract is the same file as A0's.
 
 Open and known weaknesses:
 
 - The sign-off frozen check counts a V1 cut with its M1 pad as M1, so the 32 nets that the A1 change rewired
   are listed under its exceptions with that reason; the layout XOR, which finds the M1 mask unchanged, covers M1.
-- The IR pass holds only at the four bump alignments; a move of a few um off them reads over 3% (r14).
+- The IR pass holds only at the four bump alignments. For A0 a move of a few um off them reads over 3% (r14);
+  B0 has 0.87 points of margin at its worst alignment, and moves off them were not run.
+- B0's power and drop depend on the workload's use of the SRAMs, since their clocks are gated (r18).
 - Global route leaves one unit of overflow on M3 in the A0 build with eight threads, which the detailed router
   resolves with no violation (r16).
 - Sign-off's routing check holds the clock nets to the LEF's spacing rather than to their double-spacing rule
   (it says so in a note); the clock-tree check reports the rule on every net above the leaves.
-- One mutant survives in both configurations (a level's valid register without reset), which no output can show
+- One mutant survives in every configuration (a level's valid register without reset), which no output can show
   under the specification's minimum reset length.
+- B0's worst setup class is the scan-enable tree (+50.9 ps), which timing repair builds as in A0.
 
 The block is hardened as one flat level, so sign-off times it whole and the project has no script of its own for
 flat timing across a hierarchy.
@@ -97,21 +107,27 @@ lists with their versions.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, the project's test command: function in sign-off (lock, design, bench, coverage, mutants), the A1 patch and bench, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the reset simulation, in under ten minutes |
+| `make ci` | The landing checks, the project's test command: function in sign-off (lock, design, bench, coverage, mutants), the A1 patch and bench, B0's RTL with the A1 bench at 0.833 ns, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the reset simulation, in under ten minutes |
 | `make bench` | Every bench run in Verilator, in the four-state simulator, and from a random start state |
 | `make equiv-synth`, `make equiv-placed` | Equivalence of a netlist with the RTL |
 | `make synth` ... `make gds` | The flow by stage, under `build/flow`, each stage restarting from the one that changed |
-| `make signoff` | A clean rebuild of A0 to GDS, its sign-off run and own checks, then A1 made on it with its sign-off run and own checks (about an hour) |
-| `make views` | The hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) under `build/views` and `build/views-a1`, checked, and the two abstracts compared |
+| `make signoff` | A clean rebuild of A0 to GDS, its sign-off run and own checks, then A1 made on it with its sign-off run and own checks, then B0 with its sign-off run and own checks (about two hours) |
+| `make views` | The hand-off views of A0, A1 and B0 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) under `build/views`, `build/views-a1` and `build/views-b0`, checked, and the abstracts compared with A0's |
 | `make a1` ... `make a1-signoff` | The A1 RTL copy, its synthesis, the metal change, its GDS, and its checks |
 | `make bench-a1`, `make bench-a1-on-a0` | The A1 bench runs on A1, and the same runs seen to fail on A0 |
+| `make b0-rtl`, `make b0-synth` ... `make b0-gds` | B0's RTL (A1's with rtl_b0/ put in) and its flow by stage under `build/b0` |
+| `make b0-signoff-run`, `make b0-rtl-equiv`, `make b0-ir-alignments` | B0's sign-off run, the equivalence of B0's RTL with A1's, and the drop at the three other bump alignments |
+| `make setup-report`, `make b0-setup-report`, `make hold-report`, `make b0-hold-report` | The worst setup endpoints by class at B0's clocks (projected from A0's layout, or on B0's), and the worst hold endpoints by class and port group |
 | `make floorplan-check`, `make clock-tree-check`, `make final-check`, `make reset-sim`, `make scan-shift` | The project's own checks of what sign-off does not measure, each with a bad case that must fail |
 
-`build/` may be a link to a cache folder; a clean clone makes a plain one.
+`build/` may be a link to a cache folder; a clean clone makes a plain one. A stage is redone when its sources'
+content changes, not their dates, so a new checkout reuses such a folder.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with the floorplan and clocking
+- [doc/plan.rst](doc/plan.rst): the specification, with the floorplan and clocking, and the B0 grade
 - [doc/interface.rst](doc/interface.rst): ports, registers and ordering rules
+- [doc/integration.rst](doc/integration.rst): views, revisions and grades, pins, clocks, port timing and power for
+  the chip
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers them
 - [runs/](runs/): the run table and a record of each run that decided something
