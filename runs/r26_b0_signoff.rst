@@ -79,7 +79,9 @@ Rank  Slack (ps)  Class                          Startpoint                  End
 20    61.2        scan-enable tree               scan_en                     u_regs.set_slots_q[34]/SE                      13      INVx8 x6, INVx6 x3, BUFx3 x2, BUFx6f x1, INVx1 x1
 ====  ==========  =============================  ==========================  =============================================  ======  =============================================================================================
 
-Against r16's projection to B0 the SRAM output class gained 166 ps, the SRAM input class 141 ps and the
+None of the 12 paths in sign-off's setup report at SS passes a hold buffer, where A0's worst path had one of
+65 ps (``hold5186``) just ahead of ``ce_in``; with the bank gates on their stage's access, that ``ce_in`` path keeps
++59.9 ps. Against r16's projection to B0 the SRAM output class gained 166 ps, the SRAM input class 141 ps and the
 register-to-register class 73 ps.
 
 Worst hold endpoints
