@@ -131,6 +131,24 @@ Alignment (um)  VDD       VSS       Worst point of the weaker rail
 
 The same target checks that B0's grid gives A0's feed points at the origin, byte for byte.
 
+Whole sign-off from an empty build folder
+-----------------------------------------
+
+``make signoff`` on commit 79998b3 rebuilt A0, made A1 on it and built B0, each from an empty folder, and ran the
+three sign-off runs and every own check. B0 came out as above (24,762 cells, +44.4 ps and +11.2 ps in the flow's
+report), and each sign-off run matched its rows of runs/signoff.csv::
+
+    SIGNOFF PASS urpf: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS urpf_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS urpf_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    b0-rtl-equiv: the top and 37 slices of the SRAM wrappers are equivalent to A1
+    b0-rtl-equiv-selftest: the gate enabled by we was found in 2 s, as expected
+    b0-rtl-equiv-selftest: the access pin that misses ce was found in 41 s, as expected
+    b0-views: the B0 abstract equals A0's
+    signoff: 0 steps failed
+
+``signoff run signoff/urpf_b0.toml --release`` passed on the r26 layout (30 passed, the record matched).
+
 Not checked
 -----------
 

@@ -59,9 +59,10 @@ SRAM's clock in idle cycles (r18, r21), so it depends more on how deep the looku
 ## Status
 
 Closed for A0, A1 and B0. `signoff run --release` passed for signoff/urpf_b0.toml on the B0 layout of run r26,
-as it did for signoff/urpf.toml and signoff/urpf_a1.toml in release 1.0 (commit f46b81b). B0's own checks each
-passed on the r26 layout when run by their make targets, each bad case failing. A `make signoff` from an empty
-build folder that covers A0, A1 and B0 together has not yet completed. Closed in detail:
+as it did for signoff/urpf.toml and signoff/urpf_a1.toml in release 1.0 (commit f46b81b). `make signoff` from an
+empty build folder on commit 79998b3 rebuilt A0, A1 and B0 (B0 cell for cell as in r26), gave SIGNOFF PASS for
+all three with their recorded figures matched, and passed every own check, each bad case failing ("signoff: 0
+steps failed", 89 minutes). `make ci` passed from a clean clone of that commit in 5.6 minutes. Closed in detail:
 
 - A0: specification, RTL (frozen at commit a85dd22), reference model and bench; the clock stage with its
   routing rule and layers (r13); the hold endpoints by class and the port groups' margins (r16); the worst setup
