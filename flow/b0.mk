@@ -56,10 +56,10 @@ B0_ALIGNMENTS = 50_0 0_50 50_50
 b0-ir-alignments: b0-gds
 	mkdir -p $(B0_WORK)/bumps
 	@for alignment in $(B0_ALIGNMENTS); do \
-	  $(MAKE) --no-print-directory bumps FLOW_WORK=$(B0_FLOW) BUMP_OFFSET_X=$${alignment%_*} BUMP_OFFSET_Y=$${alignment#*_} \
+	  $(B0_MAKE) bumps BUMP_OFFSET_X=$${alignment%_*} BUMP_OFFSET_Y=$${alignment#*_} \
 	    BUMP_TOML=$(B0_WORK)/bumps/$$alignment.toml BUMP_LOG=$(B0_WORK)/bumps/$$alignment.log || exit 1; \
 	done
-	$(MAKE) --no-print-directory bumps FLOW_WORK=$(B0_FLOW) BUMP_TOML=$(B0_WORK)/bumps/0_0.toml BUMP_LOG=$(B0_WORK)/bumps/0_0.log
+	$(B0_MAKE) bumps BUMP_TOML=$(B0_WORK)/bumps/0_0.toml BUMP_LOG=$(B0_WORK)/bumps/0_0.log
 	cmp $(B0_WORK)/bumps/0_0.toml $(PROJECT_DIR)/signoff/urpf_bumps.toml && echo "b0-ir-alignments: B0's grid gives A0's feed points"
 	@for alignment in $(B0_ALIGNMENTS); do \
 	  signoff run signoff/urpf_b0.toml --only power,ir -j 2 -D bumps=build/b0/bumps/$$alignment.toml \
@@ -87,7 +87,7 @@ b0-views: b0-gds $(VIEWS_DIR)/urpf.lef
 # The checks of what sign-off does not measure, as for A0, on B0's layout and in B0's folders. B0 already holds
 # the A1 function, so the setup kept for the A1 change is left out of its final check.
 B0_OWN_CHECKS = $(B0_WORK)/checks-own
-B0_CHECK_SETTINGS = FLOW_WORK=$(B0_FLOW) FLOW_SDC=$(PROJECT_DIR)/constraints/b0/func.sdc
+B0_CHECK_SETTINGS = $(B0_SETTINGS)
 
 .PHONY: b0-signoff-run b0-floorplan-check b0-clock-tree b0-final-check b0-final-check-selftest b0-reset-sim \
 	b0-scan-shift b0-hold-report

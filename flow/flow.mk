@@ -13,10 +13,17 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(P
 
 # SOURCE STAMPS
 # A stage is redone when the content of its sources changes, not their dates, so that a new checkout can reuse a
-# build folder kept elsewhere. A stage depends on a stamp that holds its sources' checksums and is rewritten only
-# when they change. $(1) is the stamp, $(2) the sources.
-source_stamp = $(shell mkdir -p $(dir $(1)) && sha256sum $(sort $(2)) > $(1).new 2>&1; \
-	cmp -s $(1).new $(1) && rm -f $(1).new || mv -f $(1).new $(1); echo $(1))
+# build folder kept elsewhere. A stage depends on a stamp that holds its sources' checksums; the stamp is brought
+# up to date only when the stage is needed, and rewritten only when the checksums change. $(1) is the stamp,
+# $(2) the sources.
+.PHONY: FORCE
+FORCE:
+
+define source_stamp_rule
+$(1): FORCE
+	@mkdir -p $$(@D); sha256sum $(sort $(2)) > $$@.new; if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+source_stamp = $(eval $(call source_stamp_rule,$(1),$(2)))$(1)
 
 # The platform sets its own list, so the flow's list is given on make's command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

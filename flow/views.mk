@@ -6,7 +6,7 @@ VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
 VIEWS_LAYOUT = $(FLOW_WORK)/gds.done
 VIEWS_SCRIPT = $(PROJECT_DIR)/flow/views.tcl
-VIEWS_SOURCES = $(call source_stamp,$(VIEWS_WORK)/stamps/script,$(VIEWS_SCRIPT))
+VIEWS_SOURCES := $(call source_stamp,$(VIEWS_WORK)/stamps/script,$(VIEWS_SCRIPT))
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/urpf,.gds .lef .v .spef $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_MODES:%=_%.sdc))
 VIEWS_SESSION = cd $(VIEWS_WORK) && FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) \
 	VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef
