@@ -134,16 +134,24 @@ The same target checks that B0's grid gives A0's feed points at the origin, byte
 Whole sign-off from an empty build folder
 -----------------------------------------
 
-``make signoff`` on commit 79998b3 rebuilt A0, made A1 on it and built B0, each from an empty folder, and ran the
-three sign-off runs and every own check. B0 came out as above (24,762 cells, +44.4 ps and +11.2 ps in the flow's
-report), and each sign-off run matched its rows of runs/signoff.csv::
+The first ``make signoff`` covering all three layouts, on commit 79998b3, ended with "signoff: 0 steps failed", but
+its log shows B0's folder rebuilt with A0's RTL and settings by the sub-makes of the floorplan, clock-tree and hold
+checks and of the feed points, and A0's folder rebuilt twice more. Make's source stamps were brought up to date
+whenever make read its files, with the settings of that call, and several B0 targets passed only part of B0's
+settings to their sub-makes. So the floorplan and clock-tree checks and the hold and setup reports of that run
+looked at a wrong layout, and the run does not count. Its three sign-off runs matched their records. Commit ca7b682
+brings a stamp up to date only when its stage is needed and gives every B0 sub-make B0's whole settings.
+
+``make signoff`` on commit ca7b682 then built A0, A1 and B0 once each, from an empty folder, and ran the three
+sign-off runs and every own check. B0 came out as above (24,762 cells, +44.4 ps and +11.2 ps in the flow's
+report, the same own-check figures), and each sign-off run matched its rows of runs/signoff.csv::
 
     SIGNOFF PASS urpf: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS urpf_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS urpf_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
     b0-rtl-equiv: the top and 37 slices of the SRAM wrappers are equivalent to A1
-    b0-rtl-equiv-selftest: the gate enabled by we was found in 2 s, as expected
-    b0-rtl-equiv-selftest: the access pin that misses ce was found in 41 s, as expected
+    b0-rtl-equiv-selftest: the gate enabled by we was found in 3 s, as expected
+    b0-rtl-equiv-selftest: the access pin that misses ce was found in 53 s, as expected
     b0-views: the B0 abstract equals A0's
     signoff: 0 steps failed
 

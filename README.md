@@ -60,9 +60,11 @@ SRAM's clock in idle cycles (r18, r21), so it depends more on how deep the looku
 
 Closed for A0, A1 and B0. `signoff run --release` passed for signoff/urpf_b0.toml on the B0 layout of run r26,
 as it did for signoff/urpf.toml and signoff/urpf_a1.toml in release 1.0 (commit f46b81b). `make signoff` from an
-empty build folder on commit 79998b3 rebuilt A0, A1 and B0 (B0 cell for cell as in r26), gave SIGNOFF PASS for
-all three with their recorded figures matched, and passed every own check, each bad case failing ("signoff: 0
-steps failed", 89 minutes). `make ci` passed from a clean clone of that commit in 5.6 minutes. Closed in detail:
+empty build folder on commit ca7b682 built A0, A1 and B0 once each (B0 cell for cell as in r26), gave SIGNOFF PASS
+for all three with their recorded figures matched, and passed every own check, each bad case failing ("signoff: 0
+steps failed", 74 minutes). An earlier whole run, on commit 79998b3, also ended with no failed step, but some of
+B0's own checks there ran on layouts that sub-makes had rebuilt with A0's settings in B0's folder, so it does not
+count (r26). Closed in detail:
 
 - A0: specification, RTL (frozen at commit a85dd22), reference model and bench; the clock stage with its
   routing rule and layers (r13); the hold endpoints by class and the port groups' margins (r16); the worst setup
