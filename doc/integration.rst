@@ -94,6 +94,9 @@ and r14, since A1 keeps A0's tree, ports and grid).
    * - Worst static drop over the four alignments
      - 2.74%
      - 2.13%
+   * - Worst static drop 3 to 20 um off them (four moves)
+     - 3.44%, over the limit
+     - 2.58%
    * - SRAM clocks
      - free-running
      - gated, each macro's clock stops in cycles with no access to it or to its stage

@@ -131,6 +131,19 @@ Alignment (um)  VDD       VSS       Worst point of the weaker rail
 
 The same target checks that B0's grid gives A0's feed points at the origin, byte for byte.
 
+After the whole sign-off below, four moves off the alignments that failed or came close on A0 (r14) were run on
+B0 the same way, each with a feed file from ``make bumps`` and a power and ir run of its own
+(``signoff run signoff/urpf_b0.toml --only power,ir -D bumps=... --out build/b0/ir-off-...``). All pass:
+
+==============  ========  ========  ============
+Array offset    VDD       VSS       A0 (r14)
+==============  ========  ========  ============
+(47, -3)        2.25%     0.76%     3.00% (fails)
+(-3, 47)        0.74%     2.18%     2.92%
+(-9, 0)         0.91%     2.49%     3.21% (fails)
+(0, 20)         0.76%     2.58%     3.44% (fails)
+==============  ========  ========  ============
+
 Whole sign-off from an empty build folder
 -----------------------------------------
 
@@ -161,4 +174,5 @@ Not checked
 -----------
 
 * Power and drop depend on the workload's use of the SRAMs (r18).
+* Only the four alignments and the four moves above were run, not the whole range of phases.
 * The scan-enable tree is now the worst setup class. It is built by timing repair, as in A0, and was not changed.

@@ -88,7 +88,8 @@ Open and known weaknesses:
 - The sign-off frozen check counts a V1 cut with its M1 pad as M1, so the 32 nets that the A1 change rewired
   are listed under its exceptions with that reason; the layout XOR, which finds the M1 mask unchanged, covers M1.
 - The IR pass holds only at the four bump alignments. For A0 a move of a few um off them reads over 3% (r14);
-  B0 has 0.87 points of margin at its worst alignment, and moves off them were not run.
+  B0 reads at most 2.13% at the four and at most 2.58% at four moves off them (r26), but the whole range of
+  phases was not run.
 - B0's power and drop depend on the workload's use of the SRAMs, since their clocks are gated (r18).
 - Global route leaves one unit of overflow on M3 in the A0 build with eight threads, which the detailed router
   resolves with no violation (r16).
