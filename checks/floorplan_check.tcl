@@ -43,19 +43,33 @@ if {[catch {
     }
   }
 
-  # UTILIZATION
+  # UTILIZATION AND OUTLINE
+  # A0 plans 52% and a core of 1.4:1. A floorplan with a fixed outline gives
+  # its utilization, aspect and die (width and height in um) in the environment.
+  set planned_utilization [expr {[info exists env(FLOORPLAN_UTILIZATION)] ? $env(FLOORPLAN_UTILIZATION) : 52.0}]
+  set planned_aspect [expr {[info exists env(FLOORPLAN_ASPECT)] ? $env(FLOORPLAN_ASPECT) : 1.4}]
   set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  if {abs($utilization - 52.0) > 3.0} {
-    fail [format "utilization %.1f%%, planned 52%%" $utilization]
+  if {abs($utilization - $planned_utilization) > 3.0} {
+    fail [format "utilization %.1f%%, planned %.0f%%" $utilization $planned_utilization]
   } else {
     pass [format "utilization %.1f%%" $utilization]
   }
   set aspect [expr {($core_ux - $core_lx) / ($core_uy - $core_ly)}]
-  if {abs($aspect - 1.4) > 0.05} {
-    fail [format "core aspect %.2f, planned 1.4" $aspect]
+  if {abs($aspect - $planned_aspect) > 0.05} {
+    fail [format "core aspect %.2f, planned %.2f" $aspect $planned_aspect]
   } else {
     pass [format "core aspect %.2f" $aspect]
+  }
+  if {[info exists env(FLOORPLAN_DIE)] && $env(FLOORPLAN_DIE) ne ""} {
+    lassign $env(FLOORPLAN_DIE) die_width die_height
+    set width [um [expr {[$die xMax] - [$die xMin]}]]
+    set height [um [expr {[$die yMax] - [$die yMin]}]]
+    if {abs($width - $die_width) > 1e-3 || abs($height - $die_height) > 1e-3} {
+      fail [format "die %.3f x %.3f um, planned %.3f x %.3f" $width $height $die_width $die_height]
+    } else {
+      pass [format "die %.3f x %.3f um (%.0f um2)" $width $height [expr {$width * $height}]]
+    }
   }
 
   # MACROS
@@ -404,11 +418,18 @@ if {[catch {
   } else {
     pass [format "every core point within %.1f um of a spare cluster" $farthest]
   }
-  foreach {group patterns clock} {
+  # Clusters beside the registers that the A1 change rewires. A layout that
+  # already holds A1's function sets FLOORPLAN_ECO_ANCHORS to 0.
+  set eco_anchors {
     counters {u_counters?ev_*} clk_core
     verdict {u_verdict?out_*} ""
     control {u_regs?irq_q* u_axi?rdata_q*} ""
-  } {
+  }
+  if {[info exists env(FLOORPLAN_ECO_ANCHORS)] && !$env(FLOORPLAN_ECO_ANCHORS)} {
+    puts "note the clusters beside the A1 change's registers are not checked"
+    set eco_anchors {}
+  }
+  foreach {group patterns clock} $eco_anchors {
     set sum_x 0.0
     set sum_y 0.0
     set count 0

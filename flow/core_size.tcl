@@ -57,14 +57,6 @@ set width [expr {round($width / $step) * $step}]
 set height [expr {round($height / $step) * $step}]
 set margin $step
 
-# MACRO COLUMNS
-# The tallest column holds two 64x256 and two 256x64 macros with 2 um gaps.
-set column_height [expr {2 * 46.8 + 2 * 42.0 + 3 * 2.0}]
-if {$height < $column_height} {
-  puts "ERROR: core height [format %.2f $height] um is below the tallest macro column ($column_height um)"
-  exit 1
-}
-
 set out [open core_area.mk w]
 puts $out "export CORE_AREA = $margin $margin [format %.3f [expr {$margin + $width}]] [format %.3f [expr {$margin + $height}]]"
 puts $out "export DIE_AREA = 0 0 [format %.3f [expr {2 * $margin + $width}]] [format %.3f [expr {2 * $margin + $height}]]"

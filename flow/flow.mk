@@ -47,7 +47,11 @@ $(FLOW_WORK)/synth.done: $(call source_stamp,$(FLOW_WORK)/stamps/synth,$(addpref
 CORE_UTILIZATION_TARGET ?= 52
 CORE_ASPECT ?= 1.4
 CORE_SIZE ?=
-FLOORPLAN_SCRIPTS = $(sort $(FLOW_CONFIG) $(PROJECT_DIR)/flow/config.mk) $(addprefix $(PROJECT_DIR)/flow/,core_size.tcl scan_swap.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl pdn_vias.tcl)
+# The macro placement reads its column table from FLOORPLAN_COLUMNS.
+FLOORPLAN_COLUMNS ?= $(PROJECT_DIR)/flow/columns.tcl
+export MACRO_COLUMNS = $(FLOORPLAN_COLUMNS)
+FLOORPLAN_SCRIPTS = $(sort $(FLOW_CONFIG) $(PROJECT_DIR)/flow/config.mk) $(FLOORPLAN_COLUMNS) \
+	$(addprefix $(PROJECT_DIR)/flow/,core_size.tcl scan_swap.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl pdn_vias.tcl)
 floorplan: $(FLOW_WORK)/floorplan.done
 $(FLOW_WORK)/floorplan.done: $(FLOW_WORK)/synth.done $(call source_stamp,$(FLOW_WORK)/stamps/floorplan,$(FLOORPLAN_SCRIPTS))
 	cd $(FLOW_RESULTS) && CORE_UTILIZATION_TARGET=$(CORE_UTILIZATION_TARGET) CORE_ASPECT=$(CORE_ASPECT) CORE_SIZE='$(CORE_SIZE)' \
@@ -69,7 +73,7 @@ $(FLOW_WORK)/place.done: $(FLOW_WORK)/floorplan.done $(call source_stamp,$(FLOW_
 define stage_report
 	cd $(FLOW_RESULTS) && REPORT_STAGE=$(1) REPORT_SDC=$(2) REPORT_PARASITICS=$(3) \
 	  $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/report_stage.tcl > $(FLOW_WORK)/$(4)_report.txt 2>&1
-	grep -h '^cells\|^cell area\|^util\|^SLVT\|WNS\|^A1' $(FLOW_WORK)/$(4)_report.txt
+	grep -h '^cells\|^cell area\|^util\|^SLVT\|^hold buffers\|WNS\|^A1' $(FLOW_WORK)/$(4)_report.txt
 endef
 
 # CLOCK TREE
@@ -81,7 +85,12 @@ $(FLOW_WORK)/cts.done: $(FLOW_WORK)/place.done $(call source_stamp,$(FLOW_WORK)/
 	touch $@
 
 # GLOBAL ROUTE
-ROUTE_SETTINGS = $(PROJECT_DIR)/flow/config_route.mk
+# FLOW_LAYER_RC names a file of per-layer wire values for global route's estimate in place of the platform's.
+FLOW_LAYER_RC ?=
+ifneq ($(FLOW_LAYER_RC),)
+export LAYER_PARASITICS_FILE = $(FLOW_LAYER_RC)
+endif
+ROUTE_SETTINGS = $(PROJECT_DIR)/flow/config_route.mk $(FLOW_LAYER_RC)
 grt: $(FLOW_WORK)/grt.done
 $(FLOW_WORK)/grt.done: $(FLOW_WORK)/cts.done $(call source_stamp,$(FLOW_WORK)/stamps/grt,$(ROUTE_SETTINGS))
 	$(LAYOUT_FLOW) do-5_1_grt
@@ -163,11 +172,13 @@ clock-tree-check: $(FLOW_WORK)/$(CLOCK_TREE_STAGE).done
 
 # FLOORPLAN CHECK
 # The placed design must pass, and the broken case kept with the tests must fail.
-FLOORPLAN_CHECK = cd $(PROJECT_DIR) && FLOORPLAN_DB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=$(PROJECT_DIR)/flow/config.mk
+# FLOORPLAN_TARGETS gives another floorplan's utilization, aspect and die to the check.
+FLOORPLAN_TARGETS ?=
+FLOORPLAN_CHECK = cd $(PROJECT_DIR) && FLOORPLAN_DB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=$(PROJECT_DIR)/flow/config.mk $(FLOORPLAN_TARGETS)
 .PHONY: floorplan-check
 floorplan-check: $(FLOW_WORK)/place.done
 	$(FLOORPLAN_CHECK) $(LAYOUT_SCRIPT) $(PROJECT_DIR)/checks/floorplan_check.tcl > $(FLOW_WORK)/floorplan_check.log 2>&1 || { cat $(FLOW_WORK)/floorplan_check.log; exit 1; }
-	grep -h '^ok\|^FAIL\|CHECK' $(FLOW_WORK)/floorplan_check.log
+	grep -h '^ok\|^FAIL\|^note\|CHECK' $(FLOW_WORK)/floorplan_check.log
 	if $(FLOORPLAN_CHECK) FLOORPLAN_EDIT=$(PROJECT_DIR)/tests/cases/floorplan_bad.tcl \
 	    $(LAYOUT_SCRIPT) $(PROJECT_DIR)/checks/floorplan_check.tcl > $(FLOW_WORK)/floorplan_check_bad.log 2>&1; then \
 	  echo "floorplan check passed a broken floorplan"; exit 1; fi

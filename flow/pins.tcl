@@ -60,12 +60,17 @@ place_group south M5 4.0 16.0 {clk_core rst_core_n clk_ctrl rst_ctrl_n}
 place_group west M6 32.0 [expr {$die_uy - 6.0}] {lkup_valid lkup_ready lkup_family lkup_mode lkup_iif lkup_tag lkup_addr}
 
 # VERDICT
-# East edge, crossing column 8 from the verdict registers at the east end of channel D.
+# East edge, crossing the east column from the verdict registers at the east end of the last channel.
 place_group east M6 [expr {$die_uy / 2 - 20.0}] [expr {$die_uy / 2 + 20.0}] {vrd_valid vrd_pass vrd_tag}
 
 # AXI4-LITE AND INTERRUPT
-# South edge under columns 2 to 6, beside the south band.
-place_group south M5 40.0 [expr {$die_ux * 0.65}] {
+# South edge under columns 2 to 6, beside the south band. A floorplan with its
+# control logic elsewhere gives the stretch in um as PINS_AXI_SPAN.
+set axi_span [list 40.0 [expr {$die_ux * 0.65}]]
+if {[info exists ::env(PINS_AXI_SPAN)]} {
+  set axi_span $::env(PINS_AXI_SPAN)
+}
+place_group south M5 {*}$axi_span {
   s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_wvalid s_axi_wready s_axi_wdata s_axi_wstrb
   s_axi_bvalid s_axi_bready s_axi_bresp s_axi_arvalid s_axi_arready s_axi_araddr
   s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp irq

@@ -21,6 +21,10 @@ read_sdc $env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 set rules $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# A layout with its own per-layer values for global route's estimate gives them as LAYER_PARASITICS_FILE.
+if {[info exists env(LAYER_PARASITICS_FILE)] && $env(LAYER_PARASITICS_FILE) ne ""} {
+  source $env(LAYER_PARASITICS_FILE)
+}
 switch $env(REPORT_PARASITICS) {
   placement {
     estimate_parasitics -placement
@@ -45,9 +49,15 @@ set slvt 0
 set cell_area 0.0
 set macro_area 0.0
 set physical_area 0.0
+set hold_buffers 0
+set hold_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[regexp {^hold\d+$} [$inst getName]]} {
+    incr hold_buffers
+    set hold_area [expr {$hold_area + $area}]
+  }
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
     continue
@@ -70,6 +80,7 @@ puts [format "cell area     %.1f um2 (taps included)" $cell_area]
 puts [format "fill area     %.1f um2" $physical_area]
 puts [format "utilization   %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts [format "SLVT share    %.1f%%" [expr {100.0 * $slvt / $cells}]]
+puts [format "hold buffers  %d, %.1f um2" $hold_buffers $hold_area]
 
 # SLACK BY CLOCK
 # Setup at the slow corner, hold at the fast one.

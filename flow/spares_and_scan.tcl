@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
 }
 
 # SPARE STRIP
-# The strip between columns 6 and 7 was blocked for global placement only.
+# The seam strips were blocked for global placement only.
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
