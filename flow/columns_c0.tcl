@@ -20,9 +20,10 @@ set columns {
 # rows for spare clusters, because their seam is 58 um wide.
 set column_gaps {A back B seam C D}
 
-# Column 6 stands 17.28 um lower than column 5, so that the 64x256 pin bands
-# across channel C (read data 0 to 12.3 um, write data 19.5 to 31.8 um above
-# each macro's foot) overlap by 5.7 um instead of facing each other whole.
+# Column 6 starts 17.28 um below the core's top, so that its 64x256 macros
+# stand 12.96 um below column 5's, and the pin bands across channel C (read
+# data 0 to 12.3 um, write data 19.5 to 31.8 um above each macro's foot)
+# overlap by 5.7 um a pair instead of facing each other whole.
 # Channel C takes five 64x256 pin edges and the control logic at its south
 # end, so it gets the largest share. Channel D holds only the leaf and set
 # selects and the verdict registers.

@@ -249,8 +249,8 @@ proc print_row {first entry} {
 # REPORT
 set count $env(SETUP_COUNT)
 set slack_kind [expr {$env(SETUP_PROJECT) eq "b0" ? "projected" : "as timed"}]
-puts "constraints $env(SETUP_SDC), B0 slack $slack_kind, [dict size $best] endpoints"
-puts "rank\tclass\tb0_slack_ps\tslack_ps\tloss_ps\tstartpoint\tendpoint\tstages\tbuf_inv\tcells"
+puts "constraints $env(SETUP_SDC), target slack $slack_kind, [dict size $best] endpoints"
+puts "rank\tclass\ttarget_slack_ps\tslack_ps\tloss_ps\tstartpoint\tendpoint\tstages\tbuf_inv\tcells"
 set rank 0
 foreach entry [lrange $ranked 0 [expr {$count - 1}]] {
   incr rank
@@ -259,7 +259,7 @@ foreach entry [lrange $ranked 0 [expr {$count - 1}]] {
 
 # WORST BY CLASS
 # Over every path searched, so a class is shown even where another class holds its endpoint's worst B0 slack.
-puts "class\tb0_slack_ps\tslack_ps\tloss_ps\tstartpoint\tendpoint\tstages\tbuf_inv\tcells"
+puts "class\ttarget_slack_ps\tslack_ps\tloss_ps\tstartpoint\tendpoint\tstages\tbuf_inv\tcells"
 set classes {
   "write bus" "scan-enable tree" "port lookup" "port verdict" "port AXI" "port irq" "port scan" "port reset"
   "SRAM output" "SRAM input" "crossing" "clk_core register to register" "clk_ctrl register to register"
