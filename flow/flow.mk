@@ -43,14 +43,19 @@ $(FLOW_WORK)/synth.done: $(call source_stamp,$(FLOW_WORK)/stamps/synth,$(addpref
 
 # FLOORPLAN
 # Starting utilization counts cells, spares, taps and macros over the core. CORE_SIZE (width and height in um)
-# sets the core instead.
+# sets the core instead. FLOW_LAYER_RC names a file of per-layer wire values in place of the platform's. Every
+# stage from the floorplan on reads it, so the file counts among the floorplan's sources.
+FLOW_LAYER_RC ?=
+ifneq ($(FLOW_LAYER_RC),)
+export LAYER_PARASITICS_FILE = $(FLOW_LAYER_RC)
+endif
 CORE_UTILIZATION_TARGET ?= 52
 CORE_ASPECT ?= 1.4
 CORE_SIZE ?=
 # The macro placement reads its column table from FLOORPLAN_COLUMNS.
 FLOORPLAN_COLUMNS ?= $(PROJECT_DIR)/flow/columns.tcl
 export MACRO_COLUMNS = $(FLOORPLAN_COLUMNS)
-FLOORPLAN_SCRIPTS = $(sort $(FLOW_CONFIG) $(PROJECT_DIR)/flow/config.mk) $(FLOORPLAN_COLUMNS) \
+FLOORPLAN_SCRIPTS = $(sort $(FLOW_CONFIG) $(PROJECT_DIR)/flow/config.mk) $(FLOORPLAN_COLUMNS) $(FLOW_LAYER_RC) \
 	$(addprefix $(PROJECT_DIR)/flow/,core_size.tcl scan_swap.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl pdn_vias.tcl)
 floorplan: $(FLOW_WORK)/floorplan.done
 $(FLOW_WORK)/floorplan.done: $(FLOW_WORK)/synth.done $(call source_stamp,$(FLOW_WORK)/stamps/floorplan,$(FLOORPLAN_SCRIPTS))
@@ -85,12 +90,7 @@ $(FLOW_WORK)/cts.done: $(FLOW_WORK)/place.done $(call source_stamp,$(FLOW_WORK)/
 	touch $@
 
 # GLOBAL ROUTE
-# FLOW_LAYER_RC names a file of per-layer wire values for global route's estimate in place of the platform's.
-FLOW_LAYER_RC ?=
-ifneq ($(FLOW_LAYER_RC),)
-export LAYER_PARASITICS_FILE = $(FLOW_LAYER_RC)
-endif
-ROUTE_SETTINGS = $(PROJECT_DIR)/flow/config_route.mk $(FLOW_LAYER_RC)
+ROUTE_SETTINGS = $(PROJECT_DIR)/flow/config_route.mk
 grt: $(FLOW_WORK)/grt.done
 $(FLOW_WORK)/grt.done: $(FLOW_WORK)/cts.done $(call source_stamp,$(FLOW_WORK)/stamps/grt,$(ROUTE_SETTINGS))
 	$(LAYOUT_FLOW) do-5_1_grt
