@@ -25,3 +25,5 @@ r23,b0eedec (B0: early enable of the bank gates),B0 through detailed route,23.9,
 r24,2724b2f,B0 through detailed route at hold margin 25 ps,44.4,0.0,53.7,0.0,11.2,0,0,not read,53.0,10.1,r20_b0_counts_and_gates.rst
 r25,b0eedec (B0: as r23),B0 through detailed route at hold margin 30 ps,26.0,0.0,12.5,0.0,10.1,not read,not read,not read,not read,not read,r20_b0_counts_and_gates.rst
 r26,a5da77b,B0 whole sign-off run: SIGNOFF PASS,49.3,0.0,49.3,0.0,14.8,0,0,3395,53.0,10.1,r26_b0_signoff.rst
+r27,5e9e94f (C0 first floorplan; platform layer values),C0 to GDS; power and ir at four alignments; sign-off stopped after 17 checks,46.6,0.0,106.6,0.0,9.3,2,0,3349,62.2,1.8,r27_c0_floorplan.rst
+r28,93cd6c2 (C0 with fitted layer values),C0 whole sign-off run: SIGNOFF PASS,68.4,0.0,113.2,0.0,17.5,1,0,3355,62.2,1.6,r28_c0_signoff.rst

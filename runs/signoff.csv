@@ -47,3 +47,19 @@ urpf_b0,setup_slack_ns,0.04928
 urpf_b0,synth_cells,16920
 urpf_b0,timed_endpoints,25050
 urpf_b0,wire_length_um,237147
+urpf_c0,bench_latency_cycles,25
+urpf_c0,bench_lookup_mps,1000
+urpf_c0,cell_area_um2,3166.89
+urpf_c0,core_area_um2,38164.6
+urpf_c0,die_area_um2,43231.4
+urpf_c0,excepted_endpoints,4056
+urpf_c0,exceptions,12
+urpf_c0,hold_slack_ns,0.017468
+urpf_c0,max_delays_ns,1
+urpf_c0,multicycles,4
+urpf_c0,period_ns,1
+urpf_c0,power_mw,82.2693
+urpf_c0,setup_slack_ns,0.068436
+urpf_c0,synth_cells,16904
+urpf_c0,timed_endpoints,25359
+urpf_c0,wire_length_um,238111
