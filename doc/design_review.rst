@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, and a second set of
-cases was raised later against the plan. Each row gives the failing case, its severity, the fix now in the
+cases was raised later against the plan. The C0 rows come from a reading of the C0 plan and its limits against the
+budgets, before C0's design work. Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it. "Open" in the last column means that the
 test or run has not been made yet.
 
@@ -99,3 +100,22 @@ test or run has not been made yet.
        branch net and keeps those nets on M6 and M7 (plan, Clocks).
      - Clock-tree check, which reports rule and layers by level and fails on a net without the rule (bad case
        in tests/cases); runs r13 and r16.
+   * - C0-1
+     - In the first C0 arrangement columns 4 (256x128, pins west) and 5 (64x256, pins east) stood back to back,
+       leaving 58 um without rows along 140 um, and the middle of that seam read about 32 um from a cluster.
+     - medium
+     - A strip of rows (3.456 um) between the two columns for spare clusters (plan, C0 Columns).
+     - Floorplan and final checks of the C0 layout: the farthest core point from a cluster.
+   * - C0-2
+     - Levels 1 and 2 have their 256x128 in channel A and their 256x32 in channel B, so the count stage's base word
+       and the next address cross column 3.
+     - low
+     - Kept, with the cost stated (plan, C0 Columns): B0 kept 61 ps on the matching level 4 path at 0.833 ns.
+     - Setup report by class on the C0 layout (make c0-setup-report).
+   * - C0-3
+     - The die goal gave only a ceiling, so any smaller die of any aspect passed, including one 173 um tall that
+       leaves one net a single row of two bumps at the sign-off alignment.
+     - low
+     - The outline is fixed in the plan from the first C0 layout's drop at the four alignments (run r27), and the
+       floorplan check holds the die's size, the core's aspect and the utilization.
+     - C0 floorplan check, whose wrong-outline case fails; drop runs at the four alignments (make c0-ir-alignments).

@@ -7,8 +7,8 @@ integration needs beyond the port list of *Ejea-uRPF interface*.
 Views
 -----
 
-``make views`` builds the hand-off views of A0 under ``build/views``, of A1 under ``build/views-a1`` and of B0 under
-``build/views-b0``, and checks them: the LEF reads back with every port, each Liberty file has every port and an arc from ``clk_core`` to ``vrd_valid``, and the
+``make views`` builds the hand-off views of A0 under ``build/views``, of A1 under ``build/views-a1``, of B0 under
+``build/views-b0`` and of C0 under ``build/views-c0``, and checks them: the LEF reads back with every port, each Liberty file has every port and an arc from ``clk_core`` to ``vrd_valid``, and the
 fast model's clock-to-output is below the slow one's. The abstract blocks M1 to M7 and gives VDD and VSS as pins on
 the M8 and M9 straps, where the chip's grid joins them.
 
@@ -106,6 +106,65 @@ than A1's although the clocks are faster, because the SRAM views charge their cl
 stops those clocks when the macros are idle. It depends on the traffic more than A1's does: a table whose lookups
 reach the last levels clocks their SRAMs in more cycles (run r18). In scan shift the SRAM gates follow the
 macros' enables, which the chains then drive, so the SRAMs may be written while shifting, as in A1.
+
+C0, the compact derivative
+--------------------------
+
+C0 is a new layout of A1's function at A0's clocks in a smaller outline, for the cost-reduced line card. Software
+sees an A1 (``STATUS.revision`` reads 1) with the same register map and interrupt causes, and the ports, their
+directions and their timing budgets are A0's. The outline, the pin positions and the abstract are C0's own, so C0
+takes a floorplan slot of its own and its own LEF (``build/views-c0/urpf.lef``); its timing models, netlist,
+parasitics and SDC are written from its layout like the others. For the chip the differences from A1 are these
+(C0: run r28; A1: runs r16, r17 and r14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A1
+     - C0
+   * - Die
+     - 265.68 x 192.24 um, 51,074 um2
+     - 244.08 x 177.12 um, 43,231 um2
+   * - Lookup pins, west edge, M6
+     - y = 32 to 186.2 um
+     - y = 32 to 171.1 um
+   * - Verdict pins, east edge, M6
+     - y = 76.1 to 116.1 um
+     - y = 68.6 to 108.6 um
+   * - AXI4-Lite and ``irq`` pins, south edge, M5
+     - x = 40 to 172.7 um
+     - x = 110 to 226 um
+   * - Clock and reset pins, south edge, M5
+     - x = 4 to 16 um
+     - x = 4 to 16 um
+   * - Scan pins, north edge, M7
+     - x = 53.1 to 212.5 um
+     - x = 48.8 to 195.3 um
+   * - Insertion at SS, skew over both clocks
+     - 265 ps, 17.4 ps
+     - 271.9 ps, 24.4 ps
+   * - Hold margin at the inputs at FF: scan, AXI write, AXI read, lookup
+     - 10.4, 16.2, 21.4 and 16.7 ps
+     - 24.4, 24.4, 26.0 and 22.3 ps
+   * - Power on the workload
+     - 130.4 mW
+     - 82.3 mW
+   * - Worst static drop over the four alignments
+     - 2.74%
+     - 1.21%
+   * - Worst static drop 3 to 20 um off them (four moves)
+     - 3.44%, over the limit
+     - 1.59%
+   * - SRAM clocks
+     - free-running
+     - gated, as in B0
+
+The pins keep their order along each edge. The bump alignments follow the rule of the Power section in C0's own
+coordinates, from its lower left corner: each instance must be placed so that every bump centre lies at 25 or
+75 um (modulo 100 um) in x and y. With a die 177.12 um tall each net has two bump rows over the block at every
+alignment, and at the origin VDD has six bumps over the block and VSS four. Like B0, C0 draws less power than A1
+because its SRAM clocks stop when the macros are idle, and its power depends on the traffic in the same way.
 
 Pins and placement
 ------------------

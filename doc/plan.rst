@@ -620,3 +620,117 @@ reasons).
   gates of the 256x64 wrapper, which serves the leaf and the set banks, take any access to the bank's stage, and
   ``ce_in`` keeps the bank's own enable. The SRAM gates' test
   enables are tied low, since no SRAM lies on a chain.
+
+C0, the compact derivative
+--------------------------
+
+C0 is a new base layout, every layer, of A1's function for the cost-reduced line card. It runs at A0's clocks
+and port budgets (1.0 GHz core, 500 MHz control, scan shift at 100 MHz) and has A1's registers and cycle behaviour
+at every port, so ``STATUS.revision`` reads 1 and a lookup takes 25 cycles from request to verdict. Its RTL is
+B0's, which is proved equal to A1's, and the SRAM clock gates keep its workload power near 80 mW. C0 keeps A0's
+port list and each interface on A0's edge, but has its own outline, pin positions and abstract.
+
+Outline
+~~~~~~~
+
+The macros take 22,403 um2 and set the floor. A0's eight columns need 202 um of width and 181.6 um of height, so
+C0 stacks its macros in seven columns of at most 168 um of macros each: the DP table (166.6 um), two 256x128, or
+four 256x32 or 256x64. Macro corners stay on the 2.16 um grid, which leaves 1.2 um between two stacked macros of
+42 or 84 um, so a full column needs 171.6 um and the core is 80 steps (172.8 um) tall. The width is the columns'
+160.8 um, back-to-back gaps and the seam strip included, plus the channels.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core
+     - 239.76 x 172.80 um (111 x 80 steps of 2.16 um)
+   * - die, one step of margin around the core
+     - 244.08 x 177.12 um, 43,231 um2 (84.6% of A0's), 1.38:1
+   * - utilization at placement (cells, taps and macros over the core)
+     - 62%
+
+The die height decides how the chip's bumps feed the block. Above 175 um each net has two bump rows over the block
+at every alignment of the integration notes. The first C0 layout (run r27) drew 82.3 mW on the workload, 76.0 mW of
+it the SRAMs at the specification's figures, and its worst static drop over the four alignments was 1.17%, so the
+outline stands. The floorplan check holds the die to this size, the core to 1.39:1 and the utilization to 62%,
+each within its tolerance.
+
+Columns
+~~~~~~~
+
+.. list-table:: C0 macro columns
+   :header-rows: 1
+
+   * - Column (west to east)
+     - Macros, north to south
+     - Width (um)
+     - Pins face
+   * - 1
+     - DP
+     - 20.3
+     - east, channel A
+   * - 2
+     - level 1 and level 2 256x128
+     - 16.7
+     - west, channel A
+   * - 3
+     - the 256x32 of levels 1, 4, 3 and 2
+     - 8.4
+     - east, channel B
+   * - 4
+     - level 4 and level 3 256x128
+     - 16.7
+     - west, channel B
+   * - 5
+     - levels 5, 6 and 7
+     - 33.3
+     - east, channel C
+   * - 6
+     - leaf banks 0 and 1 side by side, then levels 9 and 8
+     - 37.3
+     - west, channel C (bank 1 east, channel D)
+   * - 7
+     - leaf banks 2 and 3, set banks 0 and 1
+     - 16.7
+     - west, channel D
+
+The columns follow the lookup. It runs down channel A (the DP table, level 1 at the top, level 2 at the bottom),
+crosses column 3 at its foot to level 3 and runs up channel B to level 4, crosses columns 4 and 5 at the top to
+level 5 and runs down column 5 to level 7, then up column 6 through levels 8 and 9 to the leaf banks, and ends at
+the set banks in channel D, next to the verdict pins on the east edge. Level 4's address to level 5 is the one long
+hand-over (about 60 um); the others cross at most column 3 or column 6.
+
+* Each 256x32 stands in column 3 at the height of its level's 256x128. Levels 3 and 4 meet their 32-bit words in
+  channel B. Levels 1 and 2 have their 256x128 in channel A and their 256x32 in channel B, so the count stage's base
+  word crosses column 3 (about 25 um). B0 kept 61 ps on the matching level 4 path at 0.833 ns, which is about
+  228 ps at 1.0 ns.
+* Columns 2 and 3 stand back to back with 3.9 um between them. Columns 4 and 5 do too, but their seam would be 58 um
+  wide, so a strip of rows (3.456 um) between their halos holds spare clusters.
+* Channel C takes five 64x256 edges, each with 256 read and 256 write pins in two bands of 12.3 um that fill every
+  M4 track. Column 6 starts 17.28 um below the core's top, so its macros stand 12.96 um below column 5's and the
+  bands across the channel overlap by 5.7 um a pair instead of 24.6 um.
+* The channels share the width left by the columns in the ratio 1.0, 0.9, 2.0 and 0.8 (A to D), which gives 16.4,
+  15.0, 33.3 and 15.2 um between macro edges. C carries the pin edges above and the logic of levels 5 to 9, and D only
+  the leaf and set selects and the verdict registers.
+* The AXI slave, register file, update unit and counters stand under column 5 (30.2 um of rows) and column 6
+  (17.3 um) and at the south end of channel C. The AXI4-Lite pins take the south edge under them, from x = 110 to
+  226 um. The clock and reset pins stay at the southwest corner.
+* Leaf banks 0 and 1 have rows above them. Rows are therefore cut 2.2 um above and below every macro, not 2 um, so
+  that no rail lies on the edge of a macro supply grid's 2 um halo, where it would get no via to the straps.
+
+Global route and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channels are judged at global route from the congestion map (``make c0-congestion-picture``), which gives each
+gcell's worst usage over M2 to M7 and a table by channel. In run r28 channel C is the busiest, with a mean usage
+of 12 to 29% by layer and about 200 gcells over 90% on each of M3, M4 and M7, none over 100%. The other channels
+stay under 18% on every layer.
+
+.. image:: images/c0_congestion.png
+
+Global route's estimate takes per-layer values fitted to sign-off's extraction of the first C0 layout
+(``make c0-layer-rc``, written to ``flow/layer_rc_c0.tcl``), because the platform's values read the scan-input
+wires slower than extraction and hold repair then came up short on them in B0. The fit lowers resistance on M2
+and M3 by 39% and 29% and capacitance by 5 to 23% below M7. The repair margin stays at A0's 20 ps.
