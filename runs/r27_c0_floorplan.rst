@@ -82,8 +82,37 @@ without C0's settings; the checks read before that (slack among them) passed:
 The estimate read the scan-input wires up to 2.5 times their extracted resistance (``scan_in[2]``: 3,861 ohm
 against 1,127), so global route's hold repair left them short. r28 runs with the fitted values.
 
+Setup and hold by class
+-----------------------
+
+Sign-off's parasitics of this layout were lost with its run folder, so the setup and hold reports were run
+afterwards on a copy of the layout with the flow's own extraction (``6_final.spef``), which reads about 8% more
+capacitance than sign-off's. The 20 worst setup endpoints at SS::
+
+    rank  class                          slack  endpoint
+    1     clk_core register to register  46.6   u_counters.g_counter[4].low_q[31]/D   (16 stages, counter carry)
+    2     clk_core register to register  56.2   u_counters.g_counter[2].low_q[31]/D
+    3     clk_core register to register  58.5   u_counters.g_counter[1].low_q[31]/D
+    4     SRAM input                     68.9   u_leaf.u_bank0.u_macro/addr_in[6]     (16 stages from level 9's count)
+    5     SRAM input                     69.5   u_level8.memory.u_node_ram.u_macro/addr_in[5]
+    7     SRAM output                    72.0   u_level8.count_partial[24]/D
+    9     clk_core register to register  75.1   u_level7.read_result[11]/D
+    12    clk_core register to register  79.2   u_update.wr_addr_q[7]/D
+    ...   (ranks 13 to 20 between 79.9 and 88.7 ps: counters, level 8 and 9 read stages, leaf bank enables)
+
+The worst of the other classes: scan-enable tree 105.8 ps, scan port 107.8, lookup port 127.8, verdict port
+150.2, crossing 204.0, AXI 621.9. The worst hold at FF by class and port group::
+
+    class                 slack  startpoint / endpoint
+    input port            6.0    scan_in[0] / spare_41_flop/SI
+    scan                  18.6   u_level9.count_mode[0] / u_level9.count_tag[2]/SI
+    register to register  18.8   u_level2.count_iif[3] / u_level3.read_iif[3]/D
+    SRAM pin              27.5   u_ingress.ingress_key[121] / u_dp.u_ram.u_macro/addr_in[3]
+    group lookup 15.7, AXI write 15.8, AXI read 17.6, scan 6.0
+
+The scan-head ports are the only class well below the repair margin of 20 ps.
+
 Not checked
 -----------
 
-* The setup report and the hold report by class were not run on this layout; r28 has both.
 * Only the four alignments were run here; the moves off them were run on the signed-off layout.
