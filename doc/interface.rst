@@ -5,8 +5,8 @@ Ejea-uRPF takes one source-address lookup per ``clk_core`` cycle on a valid/read
 returns a pass or fail verdict with the lookup's tag a fixed 25 cycles later. Software programs the tables, reads the
 counters and takes the interrupt over a 32-bit AXI4-Lite slave on ``clk_ctrl``. This note gives everything that can be
 seen at the ports and registers, which is what the testbench checks. The algorithm and table formats are in the
-plan (*Ejea-uRPF plan*, sections Lookup and Tables). B0, the 1.2 GHz grade, behaves as A1 at every port and
-register, cycle for cycle, so what this note says of A1 holds for B0.
+plan (*Ejea-uRPF plan*, sections Lookup and Tables). B0, the 1.2 GHz grade, and C0, the compact derivative,
+behave as A1 at every port and register, cycle for cycle, so what this note says of A1 holds for both.
 
 Clocks and resets
 -----------------
@@ -244,7 +244,7 @@ Register map
      - ``STATUS``
      - RO
      - (live)
-     - [0] ``core_reset``, [1] ``busy``, [8] ``revision`` (0 in A0, 1 in A1 and B0)
+     - [0] ``core_reset``, [1] ``busy``, [8] ``revision`` (0 in A0, 1 in A1, B0 and C0)
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C

@@ -725,7 +725,7 @@ Global route and parasitics
 
 Channels are judged at global route from the congestion map (``make c0-congestion-picture``), which gives each
 gcell's worst usage over M2 to M7 and a table by channel. In run r28 channel C is the busiest, with a mean usage
-of 12 to 29% by layer and about 200 gcells over 90% on each of M3, M4 and M7, none over 100%. The other channels
+of 12 to 29% by layer and 150 to 250 gcells over 90% on each of M3, M4 and M7, none over 100%. The other channels
 stay under 18% on every layer.
 
 .. image:: images/c0_congestion.png
