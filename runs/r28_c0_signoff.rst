@@ -81,3 +81,20 @@ core as the rows' extent (220.86 um wide, since no row lies beside the DP table)
 floorplan and final checks count the floorplan's core and read 61.8% and 62.2%.
 
 No violation was left after routing, so no ECO stage was needed.
+
+Whole sign-off from an empty build folder
+-----------------------------------------
+
+``make signoff`` on commit 38a041d rebuilt A0, A1, B0 and C0 from an empty build folder and ran each sign-off and
+every own check, the bad cases included::
+
+    SIGNOFF PASS urpf: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS urpf_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS urpf_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS urpf_c0: 31 passed; not applicable: antenna, rebuilt, levels
+    signoff: 0 steps failed
+
+It took 79 minutes. Every record check matched, and C0's final DEF is byte for byte the one of this run. The
+drop at the other alignments and the moves off them read as before: 1.09/0.78, 0.72/1.02 and 1.21/0.73% (VDD/VSS)
+at 50 um in x, in y and in both, and 1.19/0.77, 0.73/1.12, 0.70/1.49 and 0.68/1.59% at (47, -3), (-3, 47), (-9, 0)
+and (0, 20) um.

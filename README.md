@@ -70,7 +70,11 @@ Closed for A0, A1, B0 and C0. C0 gives SIGNOFF PASS with an empty pending list (
 runs/signoff.csv), and its own checks pass on that layout: the floorplan check with C0's outline, aspect and
 utilization (and its wrong-outline case failing), the clock-tree check with the rule, the final check with
 spares and utilization, scan shift and four-state reset simulation of the final netlist, the drop at the other
-three alignments and at four moves off them, and C0's views. The whole `make signoff` over all four layouts is reported below. Closed in detail:
+three alignments and at four moves off them, and C0's views. `signoff run --release` passed for signoff/urpf_c0.toml on that layout (31 passed, record matched). `make
+signoff` from an empty build folder on commit 38a041d (later commits change only documents and records) built A0,
+A1, B0 and C0 once each, gave SIGNOFF PASS for all four with their recorded figures matched, and passed every own
+check, each bad case failing ("signoff: 0 steps failed", 79 minutes); its C0 DEF is byte for byte r28's. Closed
+in detail:
 
 - A0: specification, RTL (frozen at commit a85dd22), reference model and bench; the clock stage with its
   routing rule and layers (r13); the hold endpoints by class and the port groups' margins (r16); the worst setup
