@@ -6,7 +6,9 @@ returns a pass or fail verdict with the lookup's tag a fixed 25 cycles later. So
 counters and takes the interrupt over a 32-bit AXI4-Lite slave on ``clk_ctrl``. This note gives everything that can be
 seen at the ports and registers, which is what the testbench checks. The algorithm and table formats are in the
 plan (*Ejea-uRPF plan*, sections Lookup and Tables). B0, the 1.2 GHz grade, and C0, the compact derivative,
-behave as A1 at every port and register, cycle for cycle, so what this note says of A1 holds for both.
+behave as A1 at every port and register, cycle for cycle, so what this note says of A1 holds for both. D0, the
+deep-table derivative, behaves as A1 except for the table sizes and the items marked D0 below (see Tables and scan
+in D0).
 
 Clocks and resets
 -----------------
@@ -244,7 +246,8 @@ Register map
      - ``STATUS``
      - RO
      - (live)
-     - [0] ``core_reset``, [1] ``busy``, [8] ``revision`` (0 in A0, 1 in A1, B0 and C0)
+     - [0] ``core_reset``, [1] ``busy``, [8] ``revision`` (0 in A0, 1 in A1, B0, C0 and D0), [9] ``deep_tables``
+       (1 in D0, 0 in the others)
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -391,10 +394,12 @@ For a node command the block derives ``leaf_vec`` from the 64 expanded leaves (b
 ``LEAF[i]`` differs from ``LEAF[i+1]``), so the number of runs *r* is the population count of ``leaf_vec``. Unless
 ``child_vec`` is all ones, it writes the first leaf of each run, four to a 64-bit word with the first in bits 15:0,
 to leaf indices ``leaf_base`` to ``leaf_base`` + *r* - 1 in ascending order. The slots after the last run in the last
-word are written as 0. It then writes the node word. At levels 5 to 9 only bits 5:0 of ``node`` are used.
+word are written as 0. It then writes the node word. At levels 5 to 9 only bits 5:0 of ``node`` are used (all eight
+in D0).
 
 A node command ends in ``update_error`` with no SRAM written when ``level`` is 0 or over 9, or when a leaf block is
-written and ``leaf_base`` is not a multiple of 4 or ``leaf_base`` + *r* is over 4,096. A command is also ended with
+written and ``leaf_base`` is not a multiple of 4 or ``leaf_base`` + *r* is over the leaf count (4,096, or 8,192 in
+D0). A command is also ended with
 ``update_error`` when the core enters reset while it is busy; the writes already made stay. When the command ends
 and the core reset is seen in the same ``clk_ctrl`` cycle, ``update_error`` is set and ``update_done`` is not.
 
@@ -442,3 +447,17 @@ Ordering
    * - Both resets together
      - Each acts as alone. Lookups resume when the core leaves reset, answered as in mode off until ``CTRL.enable``
        is written.
+
+Tables and scan in D0
+---------------------
+
+D0 holds 256 nodes at each of levels 5 to 9 and 8,192 leaves in eight banks. Node commands at levels 5 to 9 use all
+eight bits of ``NODE_ADDR.node``, a child index at those levels is taken modulo 256, and a leaf index modulo 8,192.
+A leaf block may end at leaf 8,191 (``leaf_base`` + *r* = 8,192) and is refused one leaf later. Leaf values and the
+set table are A1's. ``STATUS.deep_tables`` reads 1.
+
+While ``scan_en`` is high no SRAM of D0 is read or written, so the tables keep their contents through a scan test.
+What the ports show while ``scan_en`` is high is not defined. After ``scan_en`` falls, both resets must be applied
+at their minimum lengths, and the block then answers from the tables that it held before the shift. In A0, A1, B0
+and C0 the SRAM enables come from flops on the chains, so a scan test can write the tables at random, and software
+must load them again afterwards.

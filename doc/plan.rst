@@ -23,8 +23,9 @@ levels and IPv6 to /64 needs nine.
   ``entry[11:0]`` is a leaf value and the lookup ends at the DP table.
 * A node holds ``child_vec[63:0]``, ``leaf_vec[63:0]``, ``child_base[15:0]`` and ``leaf_base[15:0]``. If
   ``child_vec[b]`` is set, the lookup goes on to node ``child_base + popcount(child_vec[b-1:0])`` of the next
-  level, taken modulo that level's node count (256 for levels 1 to 4, 64 for levels 5 to 9). Otherwise the lookup
-  ends with leaf index ``leaf_base + popcount(leaf_vec[b-1:0])``, modulo 4,096.
+  level, taken modulo that level's node count (256 for levels 1 to 4, 64 for levels 5 to 9, 256 in D0). Otherwise
+  the lookup ends with leaf index ``leaf_base + popcount(leaf_vec[b-1:0])``, modulo the leaf count (4,096, or 8,192
+  in D0).
 * Both counts take the bits strictly below *b*, so ``leaf_vec[i]`` marks the last position of each run of equal
   expanded leaves. A child bit at the last level of the family (level 4 for IPv4, level 9 for IPv6) is read as a
   leaf.
@@ -734,3 +735,77 @@ Global route's estimate takes per-layer values fitted to sign-off's extraction o
 (``make c0-layer-rc``, written to ``flow/layer_rc_c0.tcl``), because the platform's values read the scan-input
 wires slower than extraction and hold repair then came up short on them in B0. The fit lowers resistance on M2
 and M3 by 39% and 29% and capacitance by 5 to 23% below M7. The repair margin stays at A0's 20 ps.
+
+D0, the deep-table derivative
+-----------------------------
+
+D0 is a new base layout, every layer, for the edge chip, whose tables hold mostly IPv6 customer prefixes of /48 to
+/64. A /48 route ends at level 6, so every /42 region with customer routes needs a level-6 node of its own, and the
+64 nodes of each deep level run out long before the upper levels do. D0 holds 256 nodes at each of levels 5 to 9
+and 8,192 leaves. It has A1's function at every port and register (``STATUS.revision`` reads 1, 25 cycles from
+request to verdict) apart from the table sizes and the items below, and it runs at A0's clocks, port budgets and
+targets. Its RTL is B0's with the sizes as parameters.
+
+Tables
+~~~~~~
+
+.. list-table:: D0 macros
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Size (um)
+   * - fakeram7_2048x39
+     - 1
+     - DP table
+     - 20.33 x 166.60
+   * - fakeram_256x128
+     - 4
+     - levels 1 to 4, ``leaf_vec`` and ``child_vec``
+     - 16.72 x 84.00
+   * - fakeram7_256x32
+     - 4
+     - levels 1 to 4, ``leaf_base`` and ``child_base``
+     - 8.36 x 42.00
+   * - fakeram7_256x256
+     - 5
+     - levels 5 to 9, 256 nodes, the node word in bits 159:0 as in the 64x256
+     - 33.25 x 84.00
+   * - fakeram_256x64
+     - 8
+     - leaf table, 8,192 leaves, leaf index *i* in bank ``i[12:10]``, word ``i[9:2]``, bits ``16*i[1:0] +: 12``
+     - 16.72 x 42.00
+   * - fakeram_256x64
+     - 2
+     - set table, 512 sets, as in A0
+     - 16.72 x 42.00
+
+The 24 macros take 31,397 um2 and, at the specification's figures (5 mW for each 256x256), 84 mW. With 2,048 leaf
+words against 2,304 node slots, the leaf table still bounds the number of live nodes, as in A0.
+
+Function
+~~~~~~~~
+
+* Levels 5 to 9 use all eight bits of the node index, and a child index at levels 5 to 9 is taken modulo 256. The
+  count stages of levels 4 to 8 carry two more address bits.
+* The leaf index is 13 bits over eight banks. A node command's leaf block is refused (``update_error``, nothing
+  written) when ``leaf_base`` + *r* is over 8,192. Leaf values stay 12-bit set indices and the set table keeps 512
+  sets.
+* ``STATUS.deep_tables`` (bit 9) reads 1, so software tells D0 from A0, A1, B0 and C0, where it reads 0.
+* While ``scan_en`` is high no macro is read or written. The SRAM clock gates take their test enable from
+  ``scan_en``, as every other clock gate of the design does, so shift mode clocks every macro pin, and each macro's
+  ``ce_in`` and ``we_in`` are held low. In B0 and C0 the SRAM gates' test enables are tied low, and in every earlier
+  layout the macro enables come from flops that shift, so their tables can be read and written at random during a
+  scan test.
+
+The sizes are parameters of the top (``DEEP_NODES``, 64 or 256, and ``LEAVES``, 4,096 or 8,192), whose defaults are
+D0's. With A0's sizes and ``scan_en`` low, D0's RTL is B0's, which the equivalence check proves
+(``make d0-rtl-equiv``). The reference model and the testbench take the same two sizes as settings.
+
+Size
+~~~~
+
+The standard cells with scan, spares and taps come to about 3,500 um2, so 52% starting utilization gives a core
+near 67,100 um2, 306 x 219 um at 1.4:1, and a die near 310 x 223 um (69,300 um2), against the specification's
+ceiling of 71,000 um2. The outline is fixed from the first floorplan's drop and clock insertion.

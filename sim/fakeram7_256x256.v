@@ -1,0 +1,40 @@
+// Behavioural model of the 256x256 single-port SRAM macro.
+module fakeram7_256x256 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [255:0] wd_in,
+  output reg  [255:0] rd_out
+);
+
+  reg [255:0] mem [0:255];
+
+  integer word;
+
+  // READ
+  // Read data is defined only after a read cycle, so it goes unknown after a write or an idle cycle.
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b0)
+      rd_out <= mem[addr_in];
+    else
+      rd_out <= {256{1'bx}};
+  end
+
+  // WRITE
+  // A write stores the word as given. An unknown enable spoils the addressed word, and an unknown
+  // address spoils every word, because the write may have hit any of them.
+  always @(posedge clk) begin
+    if (ce_in !== 1'b0 && we_in !== 1'b0) begin
+      if (^addr_in === 1'bx) begin
+        for (word = 0; word < 256; word = word + 1)
+          mem[word] <= {256{1'bx}};
+      end else if (ce_in === 1'b1 && we_in === 1'b1) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        mem[addr_in] <= {256{1'bx}};
+      end
+    end
+  end
+
+endmodule
