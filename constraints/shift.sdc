@@ -17,7 +17,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAM macros have a typical view only, so they get 10% each way.
-set sram_masters [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x128 */fakeram7_256x32 */fakeram7_64x256 */fakeram_256x64}]
+set sram_masters [get_lib_cells */fakeram*]
 set_timing_derate -early -cell_delay 0.90 $sram_masters
 set_timing_derate -late -cell_delay 1.10 $sram_masters
 

@@ -9,7 +9,7 @@ view_def, image_file, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 
 # LAYOUT
 lef_dir = os.environ["FLOW_HOME"] + "/platforms/asap7/lef"
-macros = ["fakeram7_2048x39", "fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256", "fakeram_256x64"]
+macros = ["fakeram7_2048x39", "fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256", "fakeram7_256x256", "fakeram_256x64"]
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = ([lef_dir + "/asap7_tech_1x_201209.lef"]

@@ -9,7 +9,7 @@ foreach {corner tag} {SS SS FF FF} {
     }
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
-  foreach master {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram_256x64} {
+  foreach master {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_256x256 fakeram_256x64} {
     read_liberty -corner $corner $lib_dir/$master.lib
   }
 }

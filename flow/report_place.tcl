@@ -5,7 +5,7 @@ foreach vt {LVT RVT SLVT} {
   }
   read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
 }
-foreach master {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram_256x64} {
+foreach master {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_256x256 fakeram_256x64} {
   read_liberty $lib_dir/$master.lib
 }
 read_db 3_place.odb
