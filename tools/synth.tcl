@@ -2,7 +2,7 @@ lassign $argv out_dir sdc_file threads
 set rtl_files [lrange $argv 3 end]
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lef_dir $env(FLOW_HOME)/platforms/asap7/lef
-set sram_masters {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram_256x64}
+set sram_masters {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_256x256 fakeram_256x64}
 
 # LIBRARIES
 # LVT is read first and gives the units; RVT and SLVT are offered beside it.
