@@ -39,9 +39,9 @@ B0_SETUP_OUT ?= $(B0_FLOW)/setup_report.txt
 .PHONY: b0-setup-report
 b0-setup-report: LAYOUT_THREADS = 4
 b0-setup-report:
-	FLOW_HOME=$(FLOW_HOME) SETUP_DB=$(B0_RESULTS)/6_final.odb SETUP_SDC=$(PROJECT_DIR)/constraints/b0/func.sdc \
+	FLOW_HOME=$(FLOW_HOME) SETUP_DB=$(B0_RESULTS)/6_final.def SETUP_SDC=$(PROJECT_DIR)/constraints/b0/func.sdc \
 	  SETUP_SPEF=$(B0_SETUP_SPEF) SETUP_COUNT=20 SETUP_PROJECT=none \
-	  $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/report_setup.tcl > $(B0_SETUP_OUT) 2>&1 \
+	  $(TIMING_SCRIPT) $(PROJECT_DIR)/flow/report_setup.tcl > $(B0_SETUP_OUT) 2>&1 \
 	  || { grep -h 'SETUP REPORT FAIL' $(B0_SETUP_OUT) || tail -n 5 $(B0_SETUP_OUT); exit 1; }
 	tail -n 1 $(B0_SETUP_OUT) | grep -q '^SETUP REPORT DONE'
 	sed -n '/^constraints /,/^SETUP REPORT/p' $(B0_SETUP_OUT)

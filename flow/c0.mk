@@ -69,9 +69,9 @@ C0_SETUP_OUT ?= $(C0_FLOW)/setup_report.txt
 .PHONY: c0-setup-report
 c0-setup-report: LAYOUT_THREADS = 4
 c0-setup-report:
-	FLOW_HOME=$(FLOW_HOME) SETUP_DB=$(C0_RESULTS)/6_final.odb SETUP_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+	FLOW_HOME=$(FLOW_HOME) SETUP_DB=$(C0_RESULTS)/6_final.def SETUP_SDC=$(PROJECT_DIR)/constraints/func.sdc \
 	  SETUP_SPEF=$(C0_SETUP_SPEF) SETUP_COUNT=20 SETUP_PROJECT=none \
-	  $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/report_setup.tcl > $(C0_SETUP_OUT) 2>&1 \
+	  $(TIMING_SCRIPT) $(PROJECT_DIR)/flow/report_setup.tcl > $(C0_SETUP_OUT) 2>&1 \
 	  || { grep -h 'SETUP REPORT FAIL' $(C0_SETUP_OUT) || tail -n 5 $(C0_SETUP_OUT); exit 1; }
 	tail -n 1 $(C0_SETUP_OUT) | grep -q '^SETUP REPORT DONE'
 	sed -n '/^constraints /,/^SETUP REPORT/p' $(C0_SETUP_OUT)

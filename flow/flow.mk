@@ -112,6 +112,11 @@ $(FLOW_WORK)/finish.done: $(FLOW_WORK)/route.done $(call source_stamp,$(FLOW_WOR
 	$(call stage_report,6_final,6_final.sdc,extracted,final)
 	touch $@
 
+# TIMING REPORTS
+# The setup and hold reports run on the open timer that sign-off uses, and read the DEF. The layout tool's own timer
+# read one OA332x1 arc on C0's worst setup path 11.2 ps slower than sign-off's.
+TIMING_SCRIPT = TMPDIR=/tmp openroad -threads $(LAYOUT_THREADS) -no_init -exit
+
 # GDS
 gds: $(FLOW_WORK)/gds.done
 $(FLOW_WORK)/gds.done: $(FLOW_WORK)/finish.done

@@ -7,12 +7,26 @@ foreach vt {LVT RVT SLVT} {
   }
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
 }
-foreach master {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram_256x64} {
+set sram_masters {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_256x256 fakeram_256x64}
+foreach master $sram_masters {
   read_liberty $lib_dir/$master.lib
 }
 
 # DESIGN
-read_db $env(HOLD_DB)
+# A DEF is read with the kit's abstracts, so that the open timer, which sign-off uses, can take the layout.
+if {[string match *.def $env(HOLD_DB)]} {
+  set lef_dir $env(FLOW_HOME)/platforms/asap7/lef
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $sram_masters {
+    read_lef $lef_dir/$master.lef
+  }
+  read_def $env(HOLD_DB)
+} else {
+  read_db $env(HOLD_DB)
+}
 set ::clock_tree_built 1
 read_sdc $env(HOLD_SDC)
 set_propagated_clock [all_clocks]

@@ -26,7 +26,8 @@ foreach vt {LVT RVT SLVT} {
   }
   lappend lib_files $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-foreach master {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram_256x64} {
+set sram_masters {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_256x256 fakeram_256x64}
+foreach master $sram_masters {
   lappend lib_files $lib_dir/$master.lib
 }
 foreach file [concat $lib_files [list $env(SETUP_DB) $env(SETUP_SDC) $env(SETUP_SPEF)]] {
@@ -39,7 +40,20 @@ foreach file $lib_files {
 }
 
 # DESIGN
-read_db $env(SETUP_DB)
+# A DEF is read with the kit's abstracts, so that the open timer, which sign-off uses, can take the layout.
+if {[string match *.def $env(SETUP_DB)]} {
+  set lef_dir $env(FLOW_HOME)/platforms/asap7/lef
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $sram_masters {
+    read_lef $lef_dir/$master.lef
+  }
+  read_def $env(SETUP_DB)
+} else {
+  read_db $env(SETUP_DB)
+}
 set ::clock_tree_built 1
 read_sdc $env(SETUP_SDC)
 set_propagated_clock [all_clocks]

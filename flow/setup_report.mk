@@ -3,7 +3,7 @@
 # slack is projected to B0, and with B0's own. Every endpoint must get the same B0 slack from both, within
 # SETUP_TOLERANCE ps. SETUP_DB and SETUP_SPEF can name B0's layout instead.
 SETUP_DIR ?= $(PROJECT_DIR)/build/setup-report
-SETUP_DB ?= $(FLOW_RESULTS)/6_final.odb
+SETUP_DB ?= $(FLOW_RESULTS)/6_final.def
 SETUP_SPEF ?= $(PROJECT_DIR)/build/signoff/urpf/parasitics/SS.spef
 SETUP_THREADS ?= 4
 SETUP_TOLERANCE ?= 2
@@ -18,7 +18,7 @@ setup-report:
 	  name=$${run%%:*}; sdc=$${run#*:}; sdc=$${sdc%:*}; project=$${run##*:}; \
 	  FLOW_HOME=$(FLOW_HOME) SETUP_DB=$(SETUP_DB) SETUP_SDC=$(PROJECT_DIR)/$$sdc SETUP_SPEF=$(SETUP_SPEF) \
 	    SETUP_COUNT=20 SETUP_PROJECT=$$project SETUP_LIST=$(SETUP_DIR)/endpoints_$$name.tsv \
-	    $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/report_setup.tcl > $(SETUP_DIR)/setup_$$name.txt 2>&1 \
+	    $(TIMING_SCRIPT) $(PROJECT_DIR)/flow/report_setup.tcl > $(SETUP_DIR)/setup_$$name.txt 2>&1 \
 	    || { grep -h 'SETUP REPORT FAIL' $(SETUP_DIR)/setup_$$name.txt || tail -n 5 $(SETUP_DIR)/setup_$$name.txt; exit 1; }; \
 	  tail -n 1 $(SETUP_DIR)/setup_$$name.txt | grep -q '^SETUP REPORT DONE' || exit 1; \
 	  echo "setup-report $$name:"; sed -n '/^constraints /,/^SETUP REPORT/p' $(SETUP_DIR)/setup_$$name.txt; \
