@@ -169,7 +169,7 @@ foreach inst [$block getInsts] {
     set name "L$level"
   } elseif {[regexp {^u_level(\d)\.memory\.u_base_ram} $name -> level]} {
     set name "L${level}_base"
-  } elseif {[regexp {^u_leaf\.u_bank(\d)} $name -> bank]} {
+  } elseif {[regexp {^u_leaf\.(?:\w+\.)?u_bank(\d)} $name -> bank]} {
     set name "leaf_$bank"
   } elseif {[regexp {^u_set\.u_bank(\d)} $name -> bank]} {
     set name "set_$bank"
