@@ -170,7 +170,7 @@ D0_OWN = d0-rtl-equiv d0-rtl-equiv-selftest d0-floorplan-check d0-clock-tree d0-
 
 signoff:
 	rm -rf $(FLOW_WORK) $(CHECKS_DIR) $(A1_WORK) $(A1_VIEWS_DIR) $(B0_WORK) $(B0_VIEWS_DIR) $(C0_WORK) $(C0_VIEWS_DIR) \
-	  $(D0_WORK) $(D0_VIEWS_DIR)
+	  $(D0_WORK) $(D0_VIEWS_DIR) $(D0_EQUIV_DIR)
 	$(MAKE) --no-print-directory gds
 	@failed=0; \
 	for step in signoff-run $(SIGNOFF_OWN) a1-signoff-run $(A1_OWN) b0-signoff-run $(B0_OWN) c0-signoff-run $(C0_OWN) \

@@ -89,3 +89,18 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ctrl_n"]
 modes = ["shift"]
 reason = "asynchronous reset pins, held inactive while the chains shift"
+
+# FAULTS
+# Faults that only D0's larger tables show: an upper leaf bank's clock gate, the deep node index and the upper
+# leaf banks.
+[[fault]]
+patch = "tests/cases/d0_leaf_gate_without_bank7_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/d0_node_index_six_bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/d0_leaf_banks_folded.patch"
+fails = "bench"
