@@ -37,4 +37,23 @@ module fakeram_256x128 (
     end
   end
 
+  // IDLE WINDOW
+  // The testbench holds scan_en high between the times that these plusargs give, so an enable that is not
+  // low at a clock edge in that window is an error. Without them nothing is checked.
+`ifndef SYNTHESIS
+  integer idle_from_ns;
+  integer idle_to_ns;
+
+  initial begin
+    if (!$value$plusargs("macro_idle_from_ns=%d", idle_from_ns)) idle_from_ns = -1;
+    if (!$value$plusargs("macro_idle_to_ns=%d", idle_to_ns)) idle_to_ns = -1;
+  end
+
+  always @(posedge clk) begin
+    if (idle_from_ns >= 0 && $realtime > idle_from_ns * 1.0ns && $realtime < idle_to_ns * 1.0ns &&
+        (ce_in !== 1'b0 || we_in !== 1'b0))
+      $error("ce_in %b we_in %b in the idle window", ce_in, we_in);
+  end
+`endif
+
 endmodule
