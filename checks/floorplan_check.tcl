@@ -73,8 +73,9 @@ if {[catch {
   }
 
   # MACROS
-  if {[llength $macros] != 20} {
-    fail "[llength $macros] macros, planned 20"
+  set planned_macros [expr {[info exists env(FLOORPLAN_MACROS)] ? $env(FLOORPLAN_MACROS) : 20}]
+  if {[llength $macros] != $planned_macros} {
+    fail "[llength $macros] macros, planned $planned_macros"
   }
   foreach macro $macros {
     set name [$macro getName]

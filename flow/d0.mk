@@ -105,7 +105,8 @@ d0-views: d0-gds
 # holds D0's outline, aspect and utilization. D0 already holds the A1 function, so the setup kept for the A1 change
 # is left out of its final check.
 D0_OWN_CHECKS = $(D0_WORK)/checks-own
-D0_FLOORPLAN_TARGETS = FLOORPLAN_UTILIZATION=52 FLOORPLAN_ASPECT=1.41 FLOORPLAN_DIE='$(D0_DIE)' FLOORPLAN_ECO_ANCHORS=0
+D0_FLOORPLAN_TARGETS = FLOORPLAN_UTILIZATION=52 FLOORPLAN_ASPECT=1.41 FLOORPLAN_DIE='$(D0_DIE)' FLOORPLAN_MACROS=24 \
+	FLOORPLAN_ECO_ANCHORS=0
 
 .PHONY: d0-signoff-run d0-floorplan-check d0-clock-tree d0-final-check d0-final-check-selftest d0-reset-sim \
 	d0-scan-shift d0-hold-report

@@ -16,11 +16,22 @@ workload = "+test=workload +revision=1 +period_ns=1.0 +deep_nodes=256 +leaves=81
 # Other bump alignments are analysed with -D bumps=.
 [power]
 workload = "$workload"
+# Averaged over the workload's lookup traffic, after the tables are programmed.
+from_ns = "traffic_from_ns"
+to_ns = "traffic_to_ns"
 
 [files]
 synth = "$d0/synth/urpf.v"
 def = "$d0/results/asap7/urpf/base/6_final.def"
 gds = "$d0/results/asap7/urpf/base/6_final.gds"
+
+# OUTLINE
+# Fixed in the specification with the first D0 floorplan: a core of 306.72 x 218.16 um and a die of
+# 311.04 x 222.48 um, 69,200 um2.
+[[goal]]
+figure = "die_area_um2"
+min = 68800.0
+max = 69600.0
 
 # FROZEN
 # D0 has its own outline and abstract, but the same ports as A0.
