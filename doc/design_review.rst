@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, and a second set of
 cases was raised later against the plan. The C0 rows come from a reading of the C0 plan and its limits against the
-budgets, before C0's design work. Each row gives the failing case, its severity, the fix now in the
+budgets, before C0's design work, and the D0 rows likewise from a reading of the D0 plan before its design work.
+Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it. "Open" in the last column means that the
 test or run has not been made yet.
 
@@ -119,3 +120,41 @@ test or run has not been made yet.
      - The outline is fixed in the plan from the first C0 layout's drop at the four alignments (run r27), and the
        floorplan check holds the die's size, the core's aspect and the utilization.
      - C0 floorplan check, whose wrong-outline case fails; drop runs at the four alignments (make c0-ir-alignments).
+   * - D1
+     - Every deep column listed its lower level first, north to south, while the 256x128 and 256x256 give read data
+       at the foot of the pin edge and the address at the top. The hand-overs after levels 2, 4, 6 and 8 then
+       climbed 130 to 165 um, and level 8 to 9 about 205 to 240 um, where C0's deep hand-overs under 90 um kept
+       +72.6 to +92.3 ps. At a fixed 25 cycles no transport register can take the delay.
+     - high
+     - The stacks alternate as in C0 (level 4 over 3, 5 over 6, 8 over 7, level 9 at the top of column 7), so only
+       the hand-overs from 3 to 4 and from 7 to 8 climb a column, each inside one channel (plan, D0 Columns).
+     - Setup report by class on the first D0 layout (run r30): the worst level hand-over, level 5 to 6, keeps
+       +58.4 ps.
+   * - D2
+     - Column 9 faced east into a channel at the die's edge, so the leaf index crossed columns 8 and 9 (100 to
+       140 um) to bank 7's enable, on B0's worst SRAM-input class, with a 13-bit sum and an eight-way decode added.
+     - medium
+     - Column 9 faces west into channel E between columns 8 and 9, and the verdict pins cross column 9 on M6.
+     - Setup report's SRAM-input class on the first D0 layout (run r30).
+   * - D3
+     - The workload estimate of 95 mW was low (C0 drew 82.3 mW on 67 mW of SRAM figures, and D0's figures are
+       84 mW), and at some alignments one net's upper bump row lies about 98 um below the north edge, 130 um from
+       the northeast leaf banks.
+     - medium
+     - The plan states about 105 mW and has the first floorplan's drop measured at the four alignments and at moves
+       off them before the outline is fixed.
+     - Drop runs of the first D0 layout (run r30): 96.6 mW, at most 2.01% over the four alignments and four moves,
+       worst at leaf bank 4.
+   * - D4
+     - A0's clock budget is about 0.4 ps/um to the taps, 212 ps at D0's 530 um, and sums to 372 ps against the
+       specification's 350 ps.
+     - low
+     - D0 has its own segment budget (215, 40, 45 and 50 ps), read at the first clock tree (plan, D0 Clock tree).
+     - Clock-tree check of the first D0 trees (runs r29 and r30).
+   * - D5
+     - The plan said that stacks of five 256x64 would free a column, but ten banks in stacks of five still fill two
+       columns, and a stack of five needs 219.2 um on the 2.16 um grid, over a core of 218.16 um.
+     - low
+     - The sentence is struck from the plan, and the leaf banks stand in stacks of four.
+     - No run: the D0 column table keeps stacks of four.
+

@@ -456,8 +456,9 @@ eight bits of ``NODE_ADDR.node``, a child index at those levels is taken modulo 
 A leaf block may end at leaf 8,191 (``leaf_base`` + *r* = 8,192) and is refused one leaf later. Leaf values and the
 set table are A1's. ``STATUS.deep_tables`` reads 1.
 
-While ``scan_en`` is high no SRAM of D0 is read or written, so the tables keep their contents through a scan test.
-What the ports show while ``scan_en`` is high is not defined. After ``scan_en`` falls, both resets must be applied
-at their minimum lengths, and the block then answers from the tables that it held before the shift. In A0, A1, B0
-and C0 the SRAM enables come from flops on the chains, so a scan test can write the tables at random, and software
-must load them again afterwards.
+While ``scan_en`` is high no SRAM of D0 is read or written, so shifting never disturbs the tables. What the ports
+show while ``scan_en`` is high is not defined. Both resets are asserted before ``scan_en`` falls and held for at
+least their minimum lengths after it. The first ``clk_core`` edge after ``scan_en`` falls still acts on the shifted
+state, as a capture cycle does, and can write an SRAM, so software loads the tables again after a scan test. In A0,
+A1, B0 and C0 the SRAM enables come from flops on the chains, so the shift itself can also write the tables at
+random.

@@ -803,9 +803,139 @@ The sizes are parameters of the top (``DEEP_NODES``, 64 or 256, and ``LEAVES``, 
 D0's. With A0's sizes and ``scan_en`` low, D0's RTL is B0's, which the equivalence check proves
 (``make d0-rtl-equiv``). The reference model and the testbench take the same two sizes as settings.
 
-Size
-~~~~
+Outline
+~~~~~~~
 
-The standard cells with scan, spares and taps come to about 3,500 um2, so 52% starting utilization gives a core
-near 67,100 um2, 306 x 219 um at 1.4:1, and a die near 310 x 223 um (69,300 um2), against the specification's
-ceiling of 71,000 um2. The outline is fixed from the first floorplan's drop and clock insertion.
+The standard cells with scan, spares and taps come to about 3,500 um2 (3,359 um2 at the first placement, run r30),
+so 52% starting utilization gives a core near 67,100 um2. The columns below hold at most 168 um of macros each
+(two 84 um or four 42 um macros, 171.6 um on the 2.16 um grid), which leaves a south band of about 46 um at a core
+height of 101 steps.
+
+.. list-table:: D0 outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core
+     - 306.72 x 218.16 um (142 x 101 steps of 2.16 um), 1.41:1
+   * - die, one step of margin around the core
+     - 311.04 x 222.48 um, 69,200 um2, against the specification's ceiling of 71,000 um2
+   * - utilization at placement (cells, taps and macros over the core)
+     - 52%
+
+The first D0 layout (run r30) drew 96.6 mW on the workload, and its worst static drop over the four bump
+alignments and the four moves off them was 2.01%, at leaf bank 4 in the northeast corner. Its tree reached
+334.6 ps. The outline therefore stands. The floorplan check holds the die to this size, the core to 1.41:1 and the
+utilization to 52%, and sign-off's die goal keeps a band of 68,800 to 69,600 um2 round it.
+
+Columns
+~~~~~~~
+
+.. list-table:: D0 macro columns
+   :header-rows: 1
+
+   * - Column (west to east)
+     - Macros, north to south
+     - Width (um)
+     - Pins face
+   * - 1
+     - DP
+     - 20.3
+     - east, channel A
+   * - 2
+     - level 1 and level 2 256x128
+     - 16.7
+     - west, channel A
+   * - 3
+     - the 256x32 of levels 1, 4, 3 and 2
+     - 8.4
+     - east, channel B
+   * - 4
+     - level 4 and level 3 256x128
+     - 16.7
+     - west, channel B
+   * - 5
+     - level 5 and level 6 256x256
+     - 33.3
+     - east, channel C
+   * - 6
+     - level 8 and level 7 256x256
+     - 33.3
+     - west, channel C
+   * - 7
+     - level 9 256x256, set banks 0 and 1
+     - 33.3
+     - east, channel D
+   * - 8
+     - leaf banks 0 to 3
+     - 16.7
+     - west, channel D
+   * - 9
+     - leaf banks 4 to 7
+     - 16.7
+     - west, channel E
+
+The columns follow the lookup. It runs down channel A (the DP table, level 1 at the top, level 2 at the bottom),
+crosses column 3 at its foot to level 3 and runs up channel B to level 4, crosses columns 4 and 5 at the top to
+level 5, runs down channel C through level 6, crosses it at the foot to level 7 and runs up to level 8, crosses
+columns 6 and 7 at the top to level 9, and ends at the leaf banks in channels D and E and the set banks in channel D.
+The 256x128 and 256x256 give read data on the lowest 36.8 um of their pin edge and take the address at the top, so
+each hand-over from a level to the next stays within a channel or crosses back-to-back columns at their top or
+foot.
+
+* Levels 1 to 4 repeat C0's packing. Levels 1 and 2 meet their 256x32 across column 3.
+* Columns 4 and 5, and columns 6 and 7, stand back to back with a strip of rows (3.456 um) between their halos for
+  spare clusters. Columns 2 and 3 stand back to back with 3.9 um between them.
+* Leaf banks 4 to 7 face west into channel E, so the leaf index from level 9 crosses only column 8 (about 21 um
+  with halos) to reach them. The verdict registers stand in channel E, and the verdict pins cross column 9 on M6.
+* The channels share the width left by the columns in the ratio 1.0, 1.0, 1.6, 1.3 and 0.9 (A to E), which gives
+  15.9, 15.8, 25.5, 20.8 and 15.2 um between macro edges. C takes four 256x256 pin edges and the logic of levels 5
+  to 8, and D the level-9 and set edges and the lower leaf banks.
+* The AXI slave, register file, update unit and counters stand in the south band under columns 3 to 6 (about
+  46 um of rows), and the AXI4-Lite pins take the south edge under them, from x = 90 to 200 um. The clock and reset
+  pins stay at the southwest corner.
+* Rows are cut 2.2 um from each macro, as in C0.
+
+Clock tree
+~~~~~~~~~~
+
+The farthest sinks stand about 530 um from the southwest corner, against 458 um in A0, so D0 has its own segment
+budget. Unbounded, the tree builder spent skew on a few flops at the top of channel B, where it strung nine buffers
+in one spot, and balanced the other 3,000 sinks to them (run r29: 459.5 ps of insertion, 173.9 ps of skew). The
+flow therefore bounds the skew at 40 ps (``-max_skew``), which keeps the tree balanced to its own farthest sink.
+
+.. list-table:: Insertion of clk_core to its latest flip-flop at SS, with the 5% derate (run r30)
+   :header-rows: 1
+
+   * - Segment
+     - Budget (ps)
+     - Measured (ps)
+   * - port, trunk and distribution to the taps
+     - 215
+     - 282.1
+   * - tap buffer
+     - 40
+     - 20.6
+   * - leaf buffer and wire
+     - 45
+     - 31.6
+   * - 5% late derate and margin
+     - 50
+     - included above
+   * - total
+     - 350
+     - 334.3
+
+The distribution runs 67 ps over its share, most of it the derate and three buffers that the builder stacks at the
+top of channel D, and the tap and leaf segments repay 33 ps of it.
+
+Global route
+~~~~~~~~~~~~
+
+Channels are judged at global route from the congestion map (``make d0-congestion-picture``). In run r30 channel C
+is the busiest, with a mean usage of 9 to 24% by layer and 21 to 209 gcells over 90% on each layer, none over 100%.
+Channel B follows at 3 to 15%, and the others stay under 10%. Global route's estimate takes per-layer values
+fitted to sign-off's extraction of the first D0 layout (``make d0-layer-rc``, written to ``flow/layer_rc_d0.tcl``),
+within 10% of C0's fit on every layer.
+
+.. image:: images/d0_congestion.png
