@@ -66,6 +66,11 @@ model = ["sim/fakeram7_256x32.v"]
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.v"]
 
+# A0's routed layout, which the frozen table reads, holds the 64x256.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
