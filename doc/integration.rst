@@ -166,6 +166,75 @@ coordinates, from its lower left corner: each instance must be placed so that ev
 alignment, and at the origin VDD has six bumps over the block and VSS four. Like B0, C0 draws less power than A1
 because its SRAM clocks stop when the macros are idle, and its power depends on the traffic in the same way.
 
+D0, the deep-table derivative
+-----------------------------
+
+D0 is a new layout of A1's function with deeper tables, for the edge chip. Levels 5 to 9 hold 256 nodes each and
+the leaf table 8,192 leaves, so node commands at levels 5 to 9 use all eight bits of ``NODE_ADDR.node``, a leaf
+block may end at leaf 8,191, and ``STATUS.deep_tables`` (bit 9) reads 1 (interface notes, Tables and scan in D0).
+Otherwise software sees an A1: the same registers, interrupt causes and ``STATUS.revision``. The ports, their
+directions and timing budgets are A0's, and the clocks are A0's. The outline, the pin positions and the abstract
+are D0's own (``build/views-d0/urpf.lef``). For the chip the differences from A1 are these (D0: run r33; A1: runs
+r16, r17 and r14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A1
+     - D0
+   * - Die
+     - 265.68 x 192.24 um, 51,074 um2
+     - 311.04 x 222.48 um, 69,200 um2
+   * - Lookup pins, west edge, M6
+     - y = 32 to 186.2 um
+     - y = 32 to 216.5 um
+   * - Verdict pins, east edge, M6
+     - y = 76.1 to 116.1 um
+     - y = 91.2 to 131.2 um
+   * - AXI4-Lite and ``irq`` pins, south edge, M5
+     - x = 40 to 172.7 um
+     - x = 90 to 200 um
+   * - Clock and reset pins, south edge, M5
+     - x = 4 to 16 um
+     - x = 4 to 16 um
+   * - Scan pins, north edge, M7
+     - x = 53.1 to 212.5 um
+     - x = 62.2 to 248.8 um
+   * - Insertion at SS, skew over both clocks
+     - 265 ps, 17.4 ps
+     - 310.1 ps, 29.5 ps
+   * - Hold margin at the inputs at FF: scan, AXI write, AXI read, lookup
+     - 10.4, 16.2, 21.4 and 16.7 ps
+     - 20.3, 19.3, 19.5 and 12.2 ps
+   * - Power on the workload's lookup traffic
+     - 130.4 mW (whole run)
+     - 126.7 mW, 119.4 mW of it in the SRAMs
+   * - Worst static drop over the four alignments
+     - 2.74%
+     - 2.64%
+   * - Worst static drop 3 to 9 um off them (four moves)
+     - 3.44%, over the limit
+     - 2.85%
+   * - Table sizes
+     - 64 nodes at levels 5 to 9, 4,096 leaves
+     - 256 nodes at levels 5 to 9, 8,192 leaves
+   * - SRAMs during scan shift
+     - enables from shifting flops, tables written at random
+     - not read or written while ``scan_en`` is high
+   * - SRAM clocks
+     - free-running
+     - gated, as in B0, with the gates' test enables on ``scan_en``
+
+The pins keep their order along each edge. The bump alignments follow the rule of the Power section in D0's own
+coordinates. With a die 222.48 um tall each net has two bump rows over the block at every alignment. D0's
+power is given over the workload's lookup traffic, after the tables are programmed, in which the deep sweeps
+read every level's macros in most cycles; over a whole run that is mostly table programming it read 96.6 mW
+(run r30). The drop is worst at leaf bank 4 in the northeast corner, on the net whose nearest bump row lies
+farthest below the north edge, and its margin is small off the alignments (2.85% at a move of 9 um in x), so the
+rule on the bump alignments matters for D0 as for A0. After a scan test the tables must be loaded again, since the
+first edges after ``scan_en`` falls act on the shifted state.
+
 Pins and placement
 ------------------
 

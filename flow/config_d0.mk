@@ -19,3 +19,7 @@ export MACRO_ROWS_HALO_Y = 2.2
 # buffers, and then balanced the other 3,000 sinks to them: 460 ps of insertion and 174 ps of skew on the first
 # D0 tree. A bound on skew keeps the tree balanced to its own farthest sink.
 export CTS_ARGS += -max_skew 40
+# The farthest sinks stand 530 um from the clock pins, and with a buffer every 60 um the tree took 11 to 14 levels
+# and 374 ps of routed insertion with D0's own layer values (run r32). On M6 and M7 a BUFx12f drives 100 um with
+# less delay than two buffers and two 50 um wires: 9 to 10 levels, and the tree's estimate fell from 371 to 305 ps.
+export CTS_BUF_DISTANCE = 100
