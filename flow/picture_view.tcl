@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
     $inst rename "L$level"
   } elseif {[regexp {^u_level(\d)\.memory\.u_base_ram} $name -> level]} {
     $inst rename "L${level}_base"
-  } elseif {[regexp {^u_leaf\.u_bank(\d)} $name -> bank]} {
+  } elseif {[regexp {^u_leaf\.(?:\w+\.)?u_bank(\d)} $name -> bank]} {
     $inst rename "leaf_$bank"
   } elseif {[regexp {^u_set\.u_bank(\d)} $name -> bank]} {
     $inst rename "set_$bank"
