@@ -49,8 +49,10 @@ reads the same but for an SRAM write-data pin at 22.4 ps)::
 Setup
 -----
 
-``make c0-setup-report`` ranks the 20 worst setup endpoints at SS with sign-off's parasitics. It does not credit
-clock reconvergence pessimism, so its worst (+56.6 ps) reads 12 ps below sign-off's +68.4 ps on the same path.
+``make c0-setup-report`` ranks the 20 worst setup endpoints at SS with sign-off's parasitics. Its worst (+56.6 ps)
+read 12 ps below sign-off's +68.4 ps on the same path. This was first put down to clock reconvergence pessimism,
+but the report credits it (16.7 ps on that path): the layout tool's own timer gave the path's last OA332x1 11.2 ps
+more delay than sign-off's timer. The report now runs on the open timer and reads +68.4 ps (run r33's record).
 
 ====  ==========================  ===========  ======  ==============================================================
 Rank  Class                       Slack (ps)   Stages  Path
