@@ -63,3 +63,21 @@ urpf_c0,setup_slack_ns,0.068436
 urpf_c0,synth_cells,16904
 urpf_c0,timed_endpoints,25359
 urpf_c0,wire_length_um,238111
+urpf_d0,bench_latency_cycles,25
+urpf_d0,bench_lookup_mps,1000
+urpf_d0,bench_traffic_from_ns,229970
+urpf_d0,bench_traffic_to_ns,249970
+urpf_d0,cell_area_um2,3258.78
+urpf_d0,core_area_um2,66914
+urpf_d0,die_area_um2,69200.2
+urpf_d0,excepted_endpoints,4652
+urpf_d0,exceptions,12
+urpf_d0,hold_slack_ns,0.013105
+urpf_d0,max_delays_ns,1
+urpf_d0,multicycles,4
+urpf_d0,period_ns,1
+urpf_d0,power_mw,126.694
+urpf_d0,setup_slack_ns,0.090021
+urpf_d0,synth_cells,16916
+urpf_d0,timed_endpoints,26069
+urpf_d0,wire_length_um,279413
