@@ -29,8 +29,10 @@ Sign-off
 --------
 
 The whole run passed every check but ``frozen`` and ``record``. The frozen table reads A0's routed DEF, which holds
-the 64x256, so D0's configuration now lists that view too, and the frozen check passes on ports. The run was
-repeated with ``--record`` (runs/signoff.csv, urpf_d0). Its figures: setup +90.0 ps, hold +13.1 ps, power on the
+the 64x256, so D0's configuration now lists that view too, and the frozen check passes on ports. With the view
+listed, the design check wants it in design_d0.json's macros as well, since D0's RTL keeps the 64x256 wrapper for
+A0's sizes. The run was then repeated with ``--record`` and gave SIGNOFF PASS, 30 checks passed (runs/signoff.csv,
+urpf_d0). Its figures: setup +90.0 ps, hold +13.1 ps, power on the
 workload's lookup traffic 126.7 mW (119.4 mW in the SRAMs), drop 2.64% (VDD at the origin), DRC clean, the three
 D0 faults each failing the bench (workload run), mutants 30 of 30 and 19 of 20 in control logic, lines 100% and
 branches 99.5%.

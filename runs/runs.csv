@@ -30,4 +30,4 @@ r28,93cd6c2 (C0 with fitted layer values),C0 whole sign-off run: SIGNOFF PASS,68
 r29,D0 RTL draft (first D0 floorplan; C0's layer values; no skew bound),D0 to GDS; clock-tree check,47.2,0.0,80.1,0.0,20.0,5,0,3571,52.3,6.0,r29_d0_floorplan.rst
 r30,D0 RTL draft (skew bound 40 ps),D0 to GDS; power and ir at four alignments and four moves,57.0,0.0,95.0,0.0,20.0,3,0,3571,52.2,6.0,r29_d0_floorplan.rst
 r32,3eaea0c (D0 with its fitted layer values),D0 to GDS; clock-tree check (insertion over 350 ps),54.7,0.0,99.2,0.0,20.0,58,0,3570,52.3,5.0,r29_d0_floorplan.rst
-r33,3eaea0c (flow of 873ab47; clock buffers every 100 um),D0 whole sign-off run: SIGNOFF PASS,90.0,0.0,96.1,0.0,13.1,101,0,3560,52.2,5.6,r33_d0_signoff.rst
+r33,3eaea0c (flow of 873ab47; clock buffers every 100 um),D0 whole sign-off run: SIGNOFF PASS,90.0,0.0,117.5,0.0,13.1,101,0,3560,52.2,5.6,r33_d0_signoff.rst
