@@ -8,7 +8,7 @@ Views
 -----
 
 ``make views`` builds the hand-off views of A0 under ``build/views``, of A1 under ``build/views-a1``, of B0 under
-``build/views-b0`` and of C0 under ``build/views-c0``, and checks them: the LEF reads back with every port, each Liberty file has every port and an arc from ``clk_core`` to ``vrd_valid``, and the
+``build/views-b0``, of C0 under ``build/views-c0`` and of D0 under ``build/views-d0``, and checks them: the LEF reads back with every port, each Liberty file has every port and an arc from ``clk_core`` to ``vrd_valid``, and the
 fast model's clock-to-output is below the slow one's. The abstract blocks M1 to M7 and gives VDD and VSS as pins on
 the M8 and M9 straps, where the chip's grid joins them.
 
