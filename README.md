@@ -4,7 +4,8 @@ Ejea-uRPF is the unicast reverse-path-forwarding check engine of a service-provi
 400 Gb/s port group. It takes one source-address lookup per cycle, walks a nine-level multibit trie held in 20
 single-port SRAM macros, and returns a pass or fail verdict 25 cycles later. Software programs the tables, reads the
 counters and takes the interrupt over AXI4-Lite at half the lookup clock. The block is hardened flat in ASAP7, at
-1.0 GHz (A0 and its metal stepping A1), at 1.2 GHz (B0) and at 1.0 GHz in a 15% smaller die (C0).
+1.0 GHz (A0 and its metal stepping A1), at 1.2 GHz (B0), at 1.0 GHz in a 15% smaller die (C0), and at 1.0 GHz
+with four times the deep nodes and twice the leaves in 24 macros (D0).
 
 ![Routed layout: cells in grey, macros by table, clock wires by layer](doc/images/layout.png)
 
@@ -12,61 +13,74 @@ The picture (make picture) is the routed A0 layout of run r16, drawn without the
 wires: standard cells in grey, the 20 SRAM macros framed and named by table, and the clock tree's wires coloured by
 layer (M4 blue, M5 red, M6 green, M7 orange). A1 differs from it only in a few wires from V1 up. The same
 drawing of the other base layouts is [doc/images/b0_layout.png](doc/images/b0_layout.png) (B0, run r26,
-`make b0-picture`) and [doc/images/c0_layout.png](doc/images/c0_layout.png) (C0, run r28, `make c0-picture`).
+`make b0-picture`), [doc/images/c0_layout.png](doc/images/c0_layout.png) (C0, run r28, `make c0-picture`) and
+[doc/images/d0_layout.png](doc/images/d0_layout.png) (D0, run r33, `make d0-picture`).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 adds C0 to the layouts of release 1.1. A0 is the base layout at 1.0 GHz. A1 is a metal-only stepping
+Release 1.3 adds D0 to the layouts of release 1.2. A0 is the base layout at 1.0 GHz. A1 is a metal-only stepping
 of it in which a loose lookup that ends on the null-route set fails, a sticky empty-set flag raises the interrupt,
 and `STATUS` bit 8 reads 1 (see the interface notes for the register map of each revision). B0 is a new layout of
 A1's function at 1.2 GHz in A0's outline, with A0's pins and pin order, so that its abstract is the same file as
 A0's. Its SRAM clocks are gated, which keeps the static drop within 3% at the faster clock (runs r18 and r21). C0
 is a new layout of A1's function (B0's RTL) at A0's clocks in a die of 43,231 um2, 85% of A0's, with seven macro
 columns in place of eight (plan, C0 section), A0's ports on A0's edges, and its own pin positions and abstract.
-All four give SIGNOFF PASS with an empty pending list.
+D0 is a new layout of A1's function with 256 nodes at each of levels 5 to 9 (one 256x256 each) and 8,192 leaves
+(eight 256x64 banks), at A0's clocks in a die of 69,200 um2 with nine macro columns (plan, D0 section). Software
+tells it apart by `STATUS.deep_tables`, and no SRAM of D0 is read or written while `scan_en` is high. All five give
+SIGNOFF PASS with an empty pending list.
 
 ## Targets and results
 
 Figures come from the sign-off runs recorded in runs/signoff.csv (A0: run r16 on the flow of commit ed2c874; A1:
-run r17, made from that layout; B0: run r26 on commit a5da77b; C0: run r28 on the flow of commit 93cd6c2) and from the
-project's own checks on the same layouts, unless the row says otherwise. B0's targets are those of the
-specification's 1.2 GHz grade; C0's are A0's but for the outline.
+run r17, made from that layout; B0: run r26 on commit a5da77b; C0: run r28 on the flow of commit 93cd6c2; D0: run r33
+on the flow of commit 873ab47) and from the project's own checks on the same layouts, unless the row says
+otherwise. B0's targets are those of the specification's 1.2 GHz grade; C0's and D0's are A0's but for the
+outline.
 
-| Target | A0 and A1 target | A0 | A1 | B0 target | B0 | C0 target | C0 | Source |
-|---|---|---|---|---|---|---|---|---|
-| Lookup rate | 1,000 M/s | 1,000 M/s | 1,000 M/s | 1,200 M/s | 1,200 M/s | 1,000 M/s | 1,000 M/s | bench, workload run |
-| Latency, request to verdict | at most 38 cycles | 25 cycles | 25 cycles | at most 38 cycles | 25 cycles | at most 38 cycles | 25 cycles | bench, every run |
-| Setup at SS, both modes | 0 ps slack | +86.3 ps | +86.3 ps | 0 ps slack at 0.833 ns | +49.3 ps | 0 ps slack | +68.4 ps | sign-off |
-| Hold at FF, SS and TT, both modes | 0 ps slack | +10.9 ps | +10.6 ps | 0 ps slack | +14.8 ps | 0 ps slack | +17.5 ps | sign-off |
-| Hold buffers in the routed layout | | 1,251, 97.1 um2 | unchanged | | 3,162, 244.0 um2 | | 1,481, 116.5 um2 | stage report |
-| Clock insertion at SS with derate | at most 350 ps | 265 ps | 265 ps (tree frozen) | at most 350 ps | 288.5 ps | at most 350 ps | 271.9 ps | clock-tree check |
-| Clock skew | at most 80 ps | 17.4 ps over both clocks | unchanged | at most 80 ps | 21.7 ps | at most 80 ps | 24.4 ps | clock-tree check, sign-off frozen |
-| Port registers from mean arrival | within 35 ps (plan) | 6.7 ps | unchanged | within 35 ps (plan) | 8.1 ps | within 35 ps (plan) | 7.0 ps | clock-tree check |
-| Clock nets above the leaves with the double-spacing rule | all | 82 of 82 | unchanged | all | 112 of 112 | all | 102 of 102 | clock-tree check |
-| SLVT share | at most 32% of cells | 8.3% | 8.3% | at most 32% | 10.1% | at most 32% | 1.6% | final check |
-| Utilization | 52% at the start | 51.9% placed, 52.2% routed | 52.2% | A0's core | 52.3% placed, 53.0% routed | what the outline gives, about 63% | 61.8% placed, 62.2% routed | floorplan and final checks |
-| Die area | 50,500 to 51,100 um2 | 51,074 um2 | 51,074 um2 | A0's outline, 50,500 to 51,100 um2 | 51,074 um2, outline, ports, pins and pin order as A0 | at most 43,400 um2, about 1.4:1 | 43,231 um2, 244.08 x 177.12 um, ports as A0 | sign-off goals and frozen, floorplan check |
-| Abstract (LEF) | | | same file as A0's | same pins as A0 | same file as A0's | its own | its own, checked | make views |
-| Signal layers | M2 to M7 | M2 to M7 | M2 to M7, no M1 wire | up to M7 | M2 to M7 | up to M7 | M2 to M7 | sign-off routing, layout XOR |
-| Static IR drop per rail, four bump alignments | at most 3% | 2.74% worst | 2.74% worst | at most 3%, SRAM figures x1.2 | 2.13% worst | at most 3%, and off the alignments | 1.21% worst, 1.59% at four moves off them | sign-off, alignment runs |
-| Scan chains | at most 600 flops | 16 chains, at most 270 | same chains | at most 600 | 16 chains, 4,133 flops | at most 600 | 16 chains, 4,236 flops, at most 270 | scan shift simulation |
-| Spare cells | at least 2% of cell area, 30 um cover | 2.32%, 26.5 um | 13 spares used | the same, on the routed layout | 2.20%, 26.2 um | the same, on the routed layout | 2.32%, 27.5 um | final check |
-| Setup kept at the A1 endpoints | at least 300 ps | 509 ps (read data) | 394 ps after the change | (A1 function in the base) | not checked | (A1 function in the base) | not checked | final check, ECO report |
-| Cells added, removed, resized, moved by A1 | 0 | | 0, 0, 0, 0 | | | | | sign-off frozen and goals |
-| Power on the workload | (no limit) | 130 mW, 123 mW in the SRAMs | 130 mW | (no limit) | 98.9 mW | (no limit) | 82.3 mW, 76.0 mW in the SRAMs | sign-off |
-| Cells | about 48,000 (estimate) | 15,637 synthesized, 19,993 routed | 15,668 synthesized | | 16,920 synthesized, 24,762 routed | | 16,904 synthesized, 21,435 routed | sign-off, flow |
+| Target | A0 and A1 target | A0 | A1 | B0 target | B0 | C0 target | C0 | D0 target | D0 | Source |
+|---|---|---|---|---|---|---|---| --- | --- |---|
+| Lookup rate | 1,000 M/s | 1,000 M/s | 1,000 M/s | 1,200 M/s | 1,200 M/s | 1,000 M/s | 1,000 M/s | 1,000 M/s | 1,000 M/s | bench, workload run |
+| Latency, request to verdict | at most 38 cycles | 25 cycles | 25 cycles | at most 38 cycles | 25 cycles | at most 38 cycles | 25 cycles | at most 38 cycles | 25 cycles | bench, every run |
+| Setup at SS, both modes | 0 ps slack | +86.3 ps | +86.3 ps | 0 ps slack at 0.833 ns | +49.3 ps | 0 ps slack | +68.4 ps | 0 ps slack | +90.0 ps | sign-off |
+| Hold at FF, SS and TT, both modes | 0 ps slack | +10.9 ps | +10.6 ps | 0 ps slack | +14.8 ps | 0 ps slack | +17.5 ps | 0 ps slack | +13.1 ps | sign-off |
+| Hold buffers in the routed layout | | 1,251, 97.1 um2 | unchanged | | 3,162, 244.0 um2 | | 1,481, 116.5 um2 |  | 1,538, 120.0 um2 | stage report |
+| Clock insertion at SS with derate | at most 350 ps | 265 ps | 265 ps (tree frozen) | at most 350 ps | 288.5 ps | at most 350 ps | 271.9 ps | at most 350 ps | 310.1 ps | clock-tree check |
+| Clock skew | at most 80 ps | 17.4 ps over both clocks | unchanged | at most 80 ps | 21.7 ps | at most 80 ps | 24.4 ps | at most 80 ps | 29.5 ps | clock-tree check, sign-off frozen |
+| Port registers from mean arrival | within 35 ps (plan) | 6.7 ps | unchanged | within 35 ps (plan) | 8.1 ps | within 35 ps (plan) | 7.0 ps | within 35 ps (plan) | 10.4 ps | clock-tree check |
+| Clock nets above the leaves with the double-spacing rule | all | 82 of 82 | unchanged | all | 112 of 112 | all | 102 of 102 | all | 129 of 129 | clock-tree check |
+| SLVT share | at most 32% of cells | 8.3% | 8.3% | at most 32% | 10.1% | at most 32% | 1.6% | at most 32% | 5.6% | final check |
+| Utilization | 52% at the start | 51.9% placed, 52.2% routed | 52.2% | A0's core | 52.3% placed, 53.0% routed | what the outline gives, about 63% | 61.8% placed, 62.2% routed | 52% at the start | 52.0% placed, 52.2% routed | floorplan and final checks |
+| Die area | 50,500 to 51,100 um2 | 51,074 um2 | 51,074 um2 | A0's outline, 50,500 to 51,100 um2 | 51,074 um2, outline, ports, pins and pin order as A0 | at most 43,400 um2, about 1.4:1 | 43,231 um2, 244.08 x 177.12 um, ports as A0 | at most 71,000 um2, about 1.4:1 | 69,200 um2, 311.04 x 222.48 um, ports as A0 | sign-off goals and frozen, floorplan check |
+| Abstract (LEF) | | | same file as A0's | same pins as A0 | same file as A0's | its own | its own, checked | its own | its own, checked | make views |
+| Signal layers | M2 to M7 | M2 to M7 | M2 to M7, no M1 wire | up to M7 | M2 to M7 | up to M7 | M2 to M7 | up to M7 | M2 to M7 | sign-off routing, layout XOR |
+| Static IR drop per rail, four bump alignments | at most 3% | 2.74% worst | 2.74% worst | at most 3%, SRAM figures x1.2 | 2.13% worst | at most 3%, and off the alignments | 1.21% worst, 1.59% at four moves off them | at most 3%, and off the alignments | 2.64% worst, 2.85% at four moves off them | sign-off, alignment runs |
+| Scan chains | at most 600 flops | 16 chains, at most 270 | same chains | at most 600 | 16 chains, 4,133 flops | at most 600 | 16 chains, 4,236 flops, at most 270 | at most 600 | 16 chains, 4,252 flops, at most 272 | scan shift simulation |
+| Spare cells | at least 2% of cell area, 30 um cover | 2.32%, 26.5 um | 13 spares used | the same, on the routed layout | 2.20%, 26.2 um | the same, on the routed layout | 2.32%, 27.5 um | the same, on the routed layout | 2.29%, 28.6 um | final check |
+| Setup kept at the A1 endpoints | at least 300 ps | 509 ps (read data) | 394 ps after the change | (A1 function in the base) | not checked | (A1 function in the base) | not checked | (A1 function in the base) | not checked | final check, ECO report |
+| Cells added, removed, resized, moved by A1 | 0 | | 0, 0, 0, 0 | | | | |  |  | sign-off frozen and goals |
+| Power on the workload | (no limit) | 130 mW, 123 mW in the SRAMs | 130 mW | (no limit) | 98.9 mW | (no limit) | 82.3 mW, 76.0 mW in the SRAMs | (no limit) | 126.7 mW on its lookup traffic, 119.4 mW in the SRAMs | sign-off |
+| Cells | about 48,000 (estimate) | 15,637 synthesized, 19,993 routed | 15,668 synthesized | | 16,920 synthesized, 24,762 routed | | 16,904 synthesized, 21,435 routed |  | 16,916 synthesized, 22,371 routed | sign-off, flow |
 
 The IR and power figures are estimates, since the SRAM macros have only a typical view and their power is the
 specification's figure plus that view's. The IR figures also assume that the chip's bumps land on 30 um pads over
 the block, at one of four alignments that the integration notes give (Power). A0's four alignments were run in
 r14, B0's in r26 (`make b0-ir-alignments`) and C0's, with four moves off them, on the r28 layout
-(`make c0-ir-alignments`). B0's and C0's power on the workload is below A0's because they stop each SRAM's clock
-in idle cycles (r18, r21), so it depends more on how deep the lookups reach. Sign-off's own placement figure for
-C0 reads 67.5% utilization, because it counts the core as the rows' extent, which leaves out the DP column.
+(`make c0-ir-alignments`), and D0's likewise on the r33 layout (`make d0-ir-alignments`). B0's and C0's power on
+the workload is below A0's because they stop each SRAM's clock in idle cycles (r18, r21), so it depends more on how
+deep the lookups reach. D0's power is averaged over its workload's lookup traffic, in which every lookup reads
+the deep levels, and not over the whole run, most of which programs the tables (96.6 mW in r30). Sign-off's own
+placement figure for C0 reads 67.5% utilization, because it counts the core as the rows' extent, which leaves out
+the DP column.
 
 ## Status
 
-Closed for A0, A1, B0 and C0. C0 gives SIGNOFF PASS with an empty pending list (run r28, recorded in
+Closed for A0, A1, B0, C0 and D0. D0 gives SIGNOFF PASS with an empty pending list (run r33, recorded in
+runs/signoff.csv), and its own checks pass on that layout: the floorplan check with D0's outline, aspect,
+utilization and macro count (its wrong-outline case failing), the clock-tree check with the rule, the final check
+with spares and utilization, scan shift and four-state reset simulation of the final netlist, the equivalence of
+D0's RTL at A0's sizes with B0's and its self-test, the drop at the other three alignments and four moves off
+them, and D0's views. `signoff run --release` passed for signoff/urpf_d0.toml on that layout (31 passed, record matched). C0 gives SIGNOFF PASS with an empty pending list (run r28, recorded in
 runs/signoff.csv), and its own checks pass on that layout: the floorplan check with C0's outline, aspect and
 utilization (and its wrong-outline case failing), the clock-tree check with the rule, the final check with
 spares and utilization, scan shift and four-state reset simulation of the final netlist, the drop at the other
@@ -100,6 +114,16 @@ in detail:
   (r28); the setup report by class and the hold report by class and port group (r28); three sign-off faults on
   the SRAM clock gates, each failing the bench. C0 needed no RTL change (its RTL is B0's) and no ECO stage, since
   no violation was left after routing.
+- D0: the specification of the deep tables, `STATUS.deep_tables` and the SRAMs in shift (plan and interface, D0
+  sections) before the RTL; D0's RTL (rtl_d0/, B0's with the sizes as parameters) proved equal to B0's at A0's
+  sizes with `scan_en` low (`make d0-rtl-equiv`, whose self-test finds a leaf gate that misses reads); the
+  reference model and bench with the table sizes as settings, running A0's, A1's, B0's and C0's runs unchanged,
+  and D0's own random tables, limit cases, deep workload and shift run; three sign-off faults on D0's RTL, each
+  failing the bench; the floorplan from the data flow with its tree and drop read first (r29 to r30), the
+  outline fixed from them; the channels judged by the congestion map (doc/images/d0_congestion.png of r30);
+  global route's values fitted to D0's extraction (`make d0-layer-rc`); the tree's skew bound and buffer distance
+  (r29, r32, r33); the setup and hold reports by class and port group (r33), now on the open timer that sign-off
+  uses; review rows D1 to D5. D0 needed no ECO stage, since no violation was left after routing.
 
 Open and known weaknesses:
 
@@ -111,16 +135,28 @@ Open and known weaknesses:
 - B0's and C0's power and drop depend on the workload's use of the SRAMs, since their clocks are gated (r18).
 - The sign-off fault on leaf bank 3's gate is caught only by the bench runs that read leaves 3072 to 4095
   (corners, axi and the reset runs), not by the workload.
-- C0's setup report does not credit clock reconvergence pessimism and reads its worst path 12 ps below
-  sign-off (r28).
+- D0's drop leaves 0.15 points at a move of 9 um in x off the alignments (2.85%, leaf bank 4), and its power is
+  taken over the lookup traffic of one workload whose lookups all reach the deep levels.
+- The first clock edge after `scan_en` falls acts on the shifted state and can write an SRAM of D0, as a capture
+  cycle can, so its tables must be loaded again after a scan test. The bench's shift run checks the tables after
+  the shift, which holds in RTL and for the pattern that its shift leaves in the netlist.
+- The D0 bench's shift run checks the SRAM enables only inside a fixed window of its own run, and the random tables
+  number the deep nodes in order, so a node index cut to six bits is caught by the limit cases and the deep sweep
+  rather than by the random tables.
+- The D0 equivalence covers A0's sizes with `scan_en` low; D0 at its own sizes and in shift rests on the bench. A
+  gate that misses only the update unit's writes got no answer from the equivalence tool.
 - Global route leaves one unit of overflow on M3 in the A0 build with eight threads, which the detailed router
   resolves with no violation (r16).
 - Sign-off's routing check holds the clock nets to the LEF's spacing rather than to their double-spacing rule
   (it says so in a note); the clock-tree check reports the rule on every net above the leaves.
 - One mutant survives in every configuration (a level's valid register without reset), which no output can show
-  under the specification's minimum reset length.
+  under the specification's minimum reset length; in D0 it is level 8's.
 - B0's worst setup class is the scan-enable tree (+50.9 ps), which timing repair builds as in A0.
-- The SRAM gates' test enables are tied low in B0 and C0, so scan cannot control the macro clocks.
+- The SRAM gates' test enables are tied low in B0 and C0, so scan cannot control the macro clocks there, and their
+  SRAM enables, driven by shifting flops, read and write the macros at random during shift. D0 takes them from
+  `scan_en`.
+- The earlier setup reports (C0's r28, B0's) ran on the layout tool's own timer, which read one OA332x1 arc 11.2 ps
+  slower than sign-off's; the reports now run on the open timer and read as sign-off.
 
 The block is hardened as one flat level, so sign-off times it whole and the project has no script of its own for
 flat timing across a hierarchy.
@@ -134,20 +170,22 @@ lists with their versions.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, the project's test command: function in sign-off (lock, design, bench, coverage, mutants), the A1 patch and bench, B0's RTL with the A1 bench at 0.833 ns, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the reset simulation, then C0's bench at 1.0 ns and C0 through placement with its floorplan check and early sign-off, in about ten minutes |
+| `make ci` | The landing checks, the project's test command: function in sign-off (lock, design, bench, coverage, mutants), the A1 patch and bench, B0's RTL with the A1 bench at 0.833 ns, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the reset simulation, then C0's bench at 1.0 ns and C0 through placement with its floorplan check and early sign-off, then D0's bench and mutants and D0 through placement with its floorplan check and early sign-off, in about twelve minutes |
 | `make bench` | Every bench run in Verilator, in the four-state simulator, and from a random start state |
 | `make equiv-synth`, `make equiv-placed` | Equivalence of a netlist with the RTL |
 | `make synth` ... `make gds` | The flow by stage, under `build/flow`, each stage restarting from the one that changed |
-| `make signoff` | A clean rebuild of A0 to GDS, its sign-off run and own checks, then A1 made on it with its sign-off run and own checks, then B0 and C0, each with its sign-off run and own checks (about two hours) |
-| `make views` | The hand-off views of A0, A1, B0 and C0 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) under `build/views`, `build/views-a1`, `build/views-b0` and `build/views-c0`, checked, and the A1 and B0 abstracts compared with A0's |
+| `make signoff` | A clean rebuild of A0 to GDS, its sign-off run and own checks, then A1 made on it with its sign-off run and own checks, then B0, C0 and D0, each with its sign-off run and own checks (about two hours) |
+| `make views` | The hand-off views of A0, A1, B0, C0 and D0 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) under `build/views`, `build/views-a1`, `build/views-b0`, `build/views-c0` and `build/views-d0`, checked, and the A1 and B0 abstracts compared with A0's |
 | `make a1` ... `make a1-signoff` | The A1 RTL copy, its synthesis, the metal change, its GDS, and its checks |
 | `make bench-a1`, `make bench-a1-on-a0` | The A1 bench runs on A1, and the same runs seen to fail on A0 |
 | `make b0-rtl`, `make b0-synth` ... `make b0-gds` | B0's RTL (A1's with rtl_b0/ put in) and its flow by stage under `build/b0` |
 | `make b0-signoff-run`, `make b0-rtl-equiv`, `make b0-ir-alignments` | B0's sign-off run, the equivalence of B0's RTL with A1's, and the drop at the three other bump alignments |
 | `make c0-synth` ... `make c0-gds`, `make c0-signoff-run`, `make c0-ir-alignments` | C0's flow by stage under `build/c0` (B0's RTL, C0's column table and outline), its sign-off run, and the drop at the other three alignments and four moves off them |
 | `make c0-layer-rc`, `make congestion-map`, `make c0-congestion-picture` | Global route's layer values fitted to extraction of a routed C0 layout (writes flow/layer_rc_c0.tcl), and global route's congestion by gcell and channel |
-| `make picture`, `make b0-picture`, `make c0-picture` | The layout pictures in doc/images |
-| `make setup-report`, `make b0-setup-report`, `make c0-setup-report`, `make hold-report`, `make b0-hold-report`, `make c0-hold-report` | The worst setup endpoints by class (projected from A0's layout to B0's clocks, or on B0's or C0's layout), and the worst hold endpoints by class and port group |
+| `make d0-rtl`, `make d0-synth` ... `make d0-gds`, `make d0-signoff-run`, `make d0-ir-alignments`, `make d0-rtl-equiv` | D0's RTL (B0's with rtl_d0/ put in), its flow by stage under `build/d0`, its sign-off run, the drop at the other alignments and moves, and the equivalence of its RTL at A0's sizes with B0's |
+| `make d0-layer-rc`, `make d0-congestion-picture`, `make d0-clock-tree-cts` | D0's fitted layer values (writes flow/layer_rc_d0.tcl), its congestion picture, and its tree read at the tree stage |
+| `make picture`, `make b0-picture`, `make c0-picture`, `make d0-picture` | The layout pictures in doc/images |
+| `make setup-report`, `make b0-setup-report`, `make c0-setup-report`, `make d0-setup-report`, `make hold-report`, `make b0-hold-report`, `make c0-hold-report`, `make d0-hold-report` | The worst setup endpoints by class (projected from A0's layout to B0's clocks, or on B0's or C0's layout), and the worst hold endpoints by class and port group |
 | `make floorplan-check`, `make clock-tree-check`, `make final-check`, `make reset-sim`, `make scan-shift` | The project's own checks of what sign-off does not measure, each with a bad case that must fail |
 
 `build/` may be a link to a cache folder; a clean clone makes a plain one. A stage is redone when its sources'
@@ -155,8 +193,8 @@ content changes, not their dates, so a new checkout reuses such a folder.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with the floorplan and clocking, the B0 grade and the C0
-  derivative
+- [doc/plan.rst](doc/plan.rst): the specification, with the floorplan and clocking, the B0 grade, and the C0 and
+  D0 derivatives
 - [doc/interface.rst](doc/interface.rst): ports, registers and ordering rules
 - [doc/integration.rst](doc/integration.rst): views, revisions and grades, pins, clocks, port timing and power for
   the chip
