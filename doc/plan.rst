@@ -825,7 +825,8 @@ height of 101 steps.
 
 The first D0 layout (run r30) drew 96.6 mW on the workload, and its worst static drop over the four bump
 alignments and the four moves off them was 2.01%, at leaf bank 4 in the northeast corner. Its tree reached
-334.6 ps. The outline therefore stands. The floorplan check holds the die to this size, the core to 1.41:1 and the
+334.6 ps. The outline therefore stands. The signed-off layout (run r33), with power averaged over the workload's
+lookup traffic alone (126.7 mW), reads at most 2.64% over the four alignments and 2.85% at the moves. The floorplan check holds the die to this size, the core to 1.41:1 and the
 utilization to 52%, and sign-off's die goal keeps a band of 68,800 to 69,600 um2 round it.
 
 Columns
@@ -903,6 +904,10 @@ The farthest sinks stand about 530 um from the southwest corner, against 458 um 
 budget. Unbounded, the tree builder spent skew on a few flops at the top of channel B, where it strung nine buffers
 in one spot, and balanced the other 3,000 sinks to them (run r29: 459.5 ps of insertion, 173.9 ps of skew). The
 flow therefore bounds the skew at 40 ps (``-max_skew``), which keeps the tree balanced to its own farthest sink.
+With a buffer at most every 60 um the far branches took 11 to 14 levels, and with D0's own layer values the tree
+reached 374 ps (run r32). On M6 and M7 a BUFx12f drives 100 um with less delay than two buffers and two 50 um
+wires, so D0 places the tree's buffers at most 100 um apart (``CTS_BUF_DISTANCE``): 9 to 10 levels, 310.1 ps of
+insertion and 29.5 ps of skew over both clocks (run r33).
 
 .. list-table:: Insertion of clk_core to its latest flip-flop at SS, with the 5% derate (run r30)
    :header-rows: 1
@@ -926,8 +931,9 @@ flow therefore bounds the skew at 40 ps (``-max_skew``), which keeps the tree ba
      - 350
      - 334.3
 
-The distribution runs 67 ps over its share, most of it the derate and three buffers that the builder stacks at the
-top of channel D, and the tap and leaf segments repay 33 ps of it.
+The distribution runs 67 ps over its share, most of it the derate and three buffers that the builder stacked at
+the top of channel D, and the tap and leaf segments repay 33 ps of it. The signed-off tree (run r33) has 24 ps
+less insertion.
 
 Global route
 ~~~~~~~~~~~~
