@@ -99,3 +99,6 @@ Own checks
 The floorplan check (D0's die, aspect, utilization and 24 macros; the wrong-outline case fails), the clock-tree
 check, the final check and its bad case, scan shift and the four-state reset simulation of the final netlist, the
 RTL equivalence with B0's at A0's sizes and its self-test, and D0's views all passed on this layout.
+
+The whole ``make signoff`` from an empty build folder on commit 6edf8b3 rebuilt D0 with the other four layouts.
+Its D0 DEF is byte for byte r33's, and its D0 sign-off passed with the record matched (31 passed).
