@@ -26,12 +26,7 @@ def = "$d0/results/asap7/urpf/base/6_final.def"
 gds = "$d0/results/asap7/urpf/base/6_final.gds"
 
 # OUTLINE
-# Fixed in the specification with the first D0 floorplan: a core of 306.72 x 218.16 um and a die of
-# 311.04 x 222.48 um, 69,200 um2.
-[[goal]]
-figure = "die_area_um2"
-min = 68800.0
-max = 69600.0
+# The die band (68,800 to 69,600 um2 round the fixed outline) is in the included limits file.
 
 # FROZEN
 # D0 has its own outline and abstract, but the same ports as A0.
