@@ -147,6 +147,8 @@ enable bit of ``CTRL`` as sampled when the lookup is accepted.
      - fail
    * - Route to set 0, mode loose
      - pass in A0, fail in A1
+   * - Route to set 1 while ``CTRL.default_fail`` is set (D1)
+     - fail
    * - Mode strict
      - pass if slot 0 of the set is not 0 and equals ``lkup_iif``
    * - Mode feasible
@@ -241,13 +243,13 @@ Register map
      - ``CTRL``
      - RW
      - 0
-     - [0] ``enable``
+     - [0] ``enable``, [1] ``default_fail`` (D1 only), [2] ``empty_irq_mask`` (D1 only)
    * - 0x008
      - ``STATUS``
      - RO
      - (live)
      - [0] ``core_reset``, [1] ``busy``, [8] ``revision`` (0 in A0, 1 in A1, B0, C0 and D0), [9] ``deep_tables``
-       (1 in D0, 0 in the others)
+       (1 in D0 and D1, 0 in the others), [10] ``default_check`` (1 in D1, 0 in the others)
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -462,3 +464,33 @@ least their minimum lengths after it. The first ``clk_core`` edge after ``scan_e
 state, as a capture cycle does, and can write an SRAM, so software loads the tables again after a scan test. In A0,
 A1, B0 and C0 the SRAM enables come from flops on the chains, so the shift itself can also write the tables at
 random.
+
+Default route and interrupt mask in D1
+--------------------------------------
+
+D1 is a metal stepping of D0 with two more bits in ``CTRL`` and ``STATUS.default_check`` reading 1. With both bits
+clear it answers every lookup and every register access exactly as D0 does, so software that writes only
+``enable`` sees no difference.
+
+Software keeps the interfaces of the default route in set 1. While ``CTRL.default_fail`` is set, a lookup whose
+leaf value is 1 fails in strict, feasible and loose modes. A lookup in mode off, and every lookup while
+``CTRL.enable`` is clear, still passes, whatever the SRAM outputs hold. The failed lookup is counted as a lookup and
+a fail. It counts as an empty-set lookup, and sets ``IRQ_STATUS.empty_set``, exactly when it would in D0 (set 1 with
+its four slots at 0). Set 1 is an ordinary set while the bit is clear.
+
+The verdict takes ``default_fail`` as it stands when the verdict is registered, not when the lookup is accepted.
+The first verdict that uses a new value is the one registered at the third ``clk_core`` edge after the
+``clk_ctrl`` edge that accepts the write, which is the edge at which that verdict's ``vrd_valid`` rises. The
+verdicts registered at the first and second ``clk_core`` edges after the accepting edge still use the old value.
+
+While ``CTRL.empty_irq_mask`` is set, ``IRQ_STATUS.empty_set`` is still set by every empty-set lookup and still
+reads back, but it does not raise ``irq``. The other interrupt sources keep their enables. ``irq`` takes a new mask
+at the second ``clk_ctrl`` edge after the accepting edge, so clearing the mask while the flag is set raises
+``irq`` there.
+
+Both bits follow the rules of ``enable``. They are ``clk_ctrl`` registers, cleared by the control reset at the first
+``clk_ctrl`` edge after the one at which it takes effect, as every control register is, and kept through
+``rst_core_n`` alone. A write with
+``wstrb[0]`` clear changes none of bits 2:0, and a read accepted at the same edge as a write of ``CTRL`` returns
+the value before the write. In A0, A1, B0, C0 and D0, bits 2:1 of ``CTRL`` read 0 and ignore writes, and
+``STATUS.default_check`` reads 0.
