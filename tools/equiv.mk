@@ -76,6 +76,8 @@ $(PLACED_NETLIST): $(PLACED_DEF) $(PROJECT_DIR)/checks/write_netlist.tcl
 # JOBS
 # A job runs in its own folder with every input one level below it. $(1) is the folder, $(2) the
 # reference, $(3) the constants held. The netlist is copied to $(1)/in/netlist.v beforehand.
+# With EQUIV_FROM_RESET=1 both designs start from the two resets held for four ticks, rather than
+# from any power-up state; a difference that only a long run from reset shows is then found.
 # EQUIV_REGISTER_MAP, where given, lists RTL registers that a layout change moved to another
 # cell (register, tab, instance); the synthesis register map in the hints then points at that cell.
 define equiv_job
@@ -92,6 +94,7 @@ define equiv_job
 	  -e "s|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBERTY))|" \
 	  -e "s|@CLOCKS@|$(call equiv_list,$(CHECKS_CLOCKS))|" \
 	  -e "s|@CONSTANTS@|$(3)|" \
+	  -e "s|@RESET@|$(if $(filter 1,$(EQUIV_FROM_RESET)),reset: {rst_core_n: 0$(equiv_comma) rst_ctrl_n: 0}\nreset_cycles: 4,)|" \
 	  -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 	  -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
 	  $(PROJECT_DIR)/tools/equiv.yaml.in > $(1)/job.yaml
