@@ -11,11 +11,12 @@ include eco/a1.mk
 include flow/b0.mk
 include flow/c0.mk
 include flow/d0.mk
+include eco/d1.mk
 include flow/setup_report.mk
 include tools/equiv_b0.mk
 include tools/equiv_d0.mk
 
-.PHONY: all ci ci-function ci-a1 ci-b0 ci-c0 ci-c0-place ci-d0 ci-d0-place ci-early ci-equiv ci-reset signoff signoff-run \
+.PHONY: all ci ci-function ci-a1 ci-b0 ci-c0 ci-c0-place ci-d0 ci-d0-place ci-d1 ci-early ci-equiv ci-reset signoff signoff-run \
 	signoff-own
 
 all: place
@@ -24,8 +25,9 @@ all: place
 # Function (lock, design, bench, coverage, mutants), the A1 patch and bench, the B0 RTL and the A1 bench on
 # it, the flow through placement, the equivalence of the placed netlist, the early sign-off of the placed
 # design, the floorplan rules and the reset simulation; then C0's and D0's bench, placement, floorplan rules and
-# early sign-off, and D0's mutants.
-CI_STEPS = ci-function ci-a1 ci-b0 place ci-equiv ci-early floorplan-check ci-reset ci-c0 ci-c0-place ci-d0 ci-d0-place
+# early sign-off, D0's mutants, and D1's bench and mutants.
+CI_STEPS = ci-function ci-a1 ci-b0 place ci-equiv ci-early floorplan-check ci-reset ci-c0 ci-c0-place ci-d0 ci-d0-place \
+	ci-d1
 
 ci:
 	@passed=0; failed=0; \
@@ -58,6 +60,10 @@ ci-c0-place: c0-floorplan-check
 # D0's bench at its own table sizes with the mutants of its RTL, and its floorplan through placement.
 ci-d0: d0-rtl
 	signoff run signoff/urpf_d0.toml --only design,bench,mutants --out $(D0_WORK)/signoff-function
+
+# D1's bench, with D0's runs at the D1 setting, and the mutants of D1's RTL.
+ci-d1: d1-rtl
+	signoff run signoff/urpf_d1.toml --only design,bench,mutants --out $(D1_WORK)/signoff-function
 
 ci-d0-place: d0-floorplan-check
 	signoff run signoff/urpf_d0.toml --early $(D0_RESULTS)/3_place.def --out $(D0_WORK)/signoff-early
@@ -154,8 +160,8 @@ final-check-selftest:
 
 # SIGN-OFF
 # The whole flow from a clean build folder to GDS, the sign-off command, and the project's own checks of
-# what it does not measure, for A0, for A1 made on that layout, for B0, C0 and D0. Every step runs; the target
-# fails if any failed.
+# what it does not measure, for A0, for A1 made on that layout, for B0, C0 and D0, and for D1 made on D0's layout.
+# Every step runs; the target fails if any failed.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 SIGNOFF_OWN = reset-sim-rtl reset-sim-final reset-selftest scan-shift-final scan-selftest equiv-selftest \
 	floorplan-check clock-tree-final final-check final-check-selftest views views-selftest hold-report
@@ -167,14 +173,16 @@ C0_OWN = c0-floorplan-check c0-clock-tree c0-final-check c0-final-check-selftest
 	c0-ir-alignments c0-views c0-hold-report c0-setup-report
 D0_OWN = d0-rtl-equiv d0-rtl-equiv-selftest d0-floorplan-check d0-clock-tree d0-final-check d0-final-check-selftest \
 	d0-reset-sim d0-scan-shift d0-ir-alignments d0-views d0-hold-report d0-setup-report
+D1_OWN = d1-readiness d0-clock-segments bench-d1-on-d0 d1-equiv d1-equiv-selftest d1-xor d1-xor-selftest \
+	d1-clock-tree d1-final-check d1-reset-sim d1-reset-selftest d1-scan-shift d1-views
 
 signoff:
 	rm -rf $(FLOW_WORK) $(CHECKS_DIR) $(A1_WORK) $(A1_VIEWS_DIR) $(B0_WORK) $(B0_VIEWS_DIR) $(C0_WORK) $(C0_VIEWS_DIR) \
-	  $(D0_WORK) $(D0_VIEWS_DIR) $(D0_EQUIV_DIR)
+	  $(D0_WORK) $(D0_VIEWS_DIR) $(D0_EQUIV_DIR) $(D1_WORK) $(D1_VIEWS_DIR)
 	$(MAKE) --no-print-directory gds
 	@failed=0; \
 	for step in signoff-run $(SIGNOFF_OWN) a1-signoff-run $(A1_OWN) b0-signoff-run $(B0_OWN) c0-signoff-run $(C0_OWN) \
-	  d0-signoff-run $(D0_OWN); do \
+	  d0-signoff-run $(D0_OWN) d1-signoff-run $(D1_OWN); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \
 	done; \
@@ -226,10 +234,10 @@ a1-scan-shift: a1
 a1-final-check: a1
 	$(MAKE) --no-print-directory final-check FLOW_WORK=$(A1_FLOW)
 
-# make views builds the views of A0, A1, B0, C0 and D0. The flow's own stage targets must not be reached from the A1 views,
+# make views builds the views of A0, A1, B0, C0, D0 and D1. The flow's own stage targets must not be reached from the A1 views,
 # so the A1 results folder is given alone.
 ifndef A1_VIEWS_ONLY
-views: a1-views b0-views c0-views d0-views
+views: a1-views b0-views c0-views d0-views d1-views
 endif
 
 a1-views: a1 $(VIEWS_DIR)/urpf.lef

@@ -194,6 +194,34 @@ module reset_tb;
     rst_ctrl_n = 1'b1;
     release_time = $realtime;
     repeat (IDLE_CYCLES) @(posedge clk_core);
+
+    // CONTROL READ
+    // CTRL is read once after the reset, so that a control bit that the reset misses shows on the read
+    // data. Every layout reads it as 0.
+    @(posedge clk_ctrl);
+    #0.25;
+    s_axi_araddr = 12'h004;
+    s_axi_arvalid = 1'b1;
+    @(posedge clk_ctrl);
+    #0.25;
+    while (s_axi_arready !== 1'b1) begin
+      @(posedge clk_ctrl);
+      #0.25;
+    end
+    @(posedge clk_ctrl);
+    #0.25;
+    s_axi_araddr = {12{1'bx}};
+    s_axi_arvalid = 1'b0;
+    while (s_axi_rvalid !== 1'b1) begin
+      @(posedge clk_ctrl);
+      #0.25;
+    end
+    $display("RESET CTRL reads %h", s_axi_rdata);
+    if (s_axi_rdata !== 32'd0) begin
+      $display("RESET CTRL should read 0 after the reset");
+      errors = errors + 1;
+    end
+    repeat (4) @(posedge clk_core);
     #0.75;
     for (index = 0; index < OUTPUTS; index = index + 1) begin
       if (unknown_count[index] > 0)

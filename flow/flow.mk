@@ -153,8 +153,11 @@ define clock_tree_run
 	  CLOCK_TREE_PARASITICS=$(4) CLOCK_TREE_EDIT=$(5) $(LAYOUT_SCRIPT) $(PROJECT_DIR)/checks/clock_tree.tcl > $(3) 2>&1
 endef
 
+# CLOCK_TREE_LAYOUT names the layout's own done file where its flow is not this one (a metal-only stepping).
+CLOCK_TREE_LAYOUT ?= $(FLOW_WORK)/$(CLOCK_TREE_STAGE).done
+
 .PHONY: clock-tree-check
-clock-tree-check: $(FLOW_WORK)/$(CLOCK_TREE_STAGE).done
+clock-tree-check: $(CLOCK_TREE_LAYOUT)
 	mkdir -p $(CLOCK_TREE_OUT)
 	@failed=0; \
 	for mode in func shift; do for corner in SS FF TT; do \
