@@ -8,8 +8,8 @@ Layout
 ------
 
 Synthesis gave 16,916 cells and the final layout holds 22,371 (3,560 um2 with taps), 52.2% utilization, 5.6% SLVT.
-Global route ended with 101 tracks over on 101 gcell edges and no edge short of tracks, and the detailed router
-finished with no violation. The final layout has 1,538 hold buffers (120.0 um2), against C0's 1,481 and A0's 1,251.
+Global route ended with no gcell edge over capacity (its last printed figure, 101 tracks on 101 edges, is the one
+before its final iteration, as run r34 shows), and the detailed router finished with no violation. The final layout has 1,538 hold buffers (120.0 um2), against C0's 1,481 and A0's 1,251.
 Spares take 2.29% of cell area in 71 clusters, and no core point lies more than 28.6 um from one. The 16 chains
 hold 4,252 flops, at most 272 a chain.
 

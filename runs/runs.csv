@@ -29,5 +29,6 @@ r27,5e9e94f (C0 first floorplan; platform layer values),C0 to GDS; power and ir 
 r28,93cd6c2 (C0 with fitted layer values),C0 whole sign-off run: SIGNOFF PASS,68.4,0.0,113.2,0.0,17.5,1,0,3355,62.2,1.6,r28_c0_signoff.rst
 r29,D0 RTL draft (first D0 floorplan; C0's layer values; no skew bound),D0 to GDS; clock-tree check,47.2,0.0,80.1,0.0,20.0,5,0,3571,52.3,6.0,r29_d0_floorplan.rst
 r30,D0 RTL draft (skew bound 40 ps),D0 to GDS; power and ir at four alignments and four moves,57.0,0.0,95.0,0.0,20.0,3,0,3571,52.2,6.0,r29_d0_floorplan.rst
-r32,3eaea0c (D0 with its fitted layer values),D0 to GDS; clock-tree check (insertion over 350 ps),54.7,0.0,99.2,0.0,20.0,58,0,3570,52.3,5.0,r29_d0_floorplan.rst
-r33,3eaea0c (flow of 873ab47; clock buffers every 100 um),D0 whole sign-off run: SIGNOFF PASS,90.0,0.0,117.5,0.0,13.1,101,0,3560,52.2,5.6,r33_d0_signoff.rst
+r32,3eaea0c (D0 with its fitted layer values),D0 to GDS; clock-tree check (insertion over 350 ps),54.7,0.0,99.2,0.0,20.0,0 (58 before the last iteration),0,3570,52.3,5.0,r29_d0_floorplan.rst
+r33,3eaea0c (flow of 873ab47; clock buffers every 100 um),D0 whole sign-off run: SIGNOFF PASS,90.0,0.0,117.5,0.0,13.1,0 (101 before the last iteration),0,3560,52.2,5.6,r33_d0_signoff.rst
+r34,3eaea0c (the r33 layout; nothing built),D1 readiness read on the r33 layout: D-input slack; spares within reach; usage; overflow trials; clock segments,90.0,0.0,118.6,0.0,13.5,0,not run,3560,52.2,5.6,r34_d1_readiness.rst
