@@ -75,6 +75,8 @@ if {[catch {
   set spare_area 0.0
   set flop_place {}
   set in_use 0
+  set used_clusters {}
+  set free_kinds {}
   set expected {nand2 NAND2x1 nor2 NOR2x1 inv INVx1 aoi21 AOI21x1 xor2 XOR2x1 mux AO22x1 flop SDFHx1 tie TIELOx1}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -135,6 +137,9 @@ if {[catch {
       }
       if {$data_net ne "NULL" && [$data_net getName] ne $tie_net} {
         incr in_use
+        dict set used_clusters $index 1
+      } else {
+        dict incr free_kinds flop
       }
       continue
     }
@@ -150,8 +155,11 @@ if {[catch {
     }
     if {$output_loads == 0 && $tied != $inputs} {
       fail "[$inst getName] is unused but [expr {$inputs - $tied}] of its $inputs inputs are not tied"
-    } elseif {$output_loads > 0} {
+    } elseif {$output_loads == 0} {
+      dict incr free_kinds $kind
+    } else {
       incr in_use
+      dict set used_clusters $index 1
       if {$tied} {
         fail "[$inst getName] is in use with $tied inputs still tied"
       }
@@ -163,6 +171,11 @@ if {[catch {
   } else {
     pass [format "%d spare clusters, %.2f%% of cell area, %d spares in use" [dict size $clusters] $share $in_use]
   }
+  set left {}
+  foreach kind {nand2 nor2 inv aoi21 xor2 mux flop} {
+    lappend left "$kind [expr {[dict exists $free_kinds $kind] ? [dict get $free_kinds $kind] : 0}]"
+  }
+  puts "note: spares left [join $left {, }]; [expr {[dict size $clusters] - [dict size $used_clusters]}] clusters untouched"
   set complete 0
   dict for {index kinds} $clusters {
     set missing {}
