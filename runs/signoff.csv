@@ -81,3 +81,21 @@ urpf_d0,setup_slack_ns,0.090021
 urpf_d0,synth_cells,16916
 urpf_d0,timed_endpoints,26069
 urpf_d0,wire_length_um,279413
+urpf_d1,bench_latency_cycles,25
+urpf_d1,bench_lookup_mps,1000
+urpf_d1,bench_traffic_from_ns,229970
+urpf_d1,bench_traffic_to_ns,249970
+urpf_d1,cell_area_um2,3258.78
+urpf_d1,core_area_um2,66914
+urpf_d1,die_area_um2,69200.2
+urpf_d1,excepted_endpoints,4652
+urpf_d1,exceptions,12
+urpf_d1,hold_slack_ns,0.013717
+urpf_d1,max_delays_ns,1
+urpf_d1,multicycles,4
+urpf_d1,period_ns,1
+urpf_d1,power_mw,126.703
+urpf_d1,setup_slack_ns,0.089951
+urpf_d1,synth_cells,16846
+urpf_d1,timed_endpoints,26077
+urpf_d1,wire_length_um,281017
