@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and the plan, and a second set of
 cases was raised later against the plan. The C0 rows come from a reading of the C0 plan and its limits against the
 budgets, before C0's design work, and the D0 rows likewise from a reading of the D0 plan before its design work.
+The rows D6 to D9 come from a reading of the D1 plan against the built D0 before the D1 change was written.
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it. "Open" in the last column means that the
 test or run has not been made yet.
@@ -157,4 +158,41 @@ test or run has not been made yet.
      - low
      - The sentence is struck from the plan, and the leaf banks stand in stacks of four.
      - No run: the D0 column table keeps stacks of four.
-
+   * - D6
+     - With the default route in set 1 and ``CTRL`` = 0x3, a lookup in mode off (or any lookup while ``enable`` is
+       clear, which the ingress turns into mode off) never reads the DP or trie macros, so its leaf value is the
+       macros' held output, often 1 after a strict lookup. A decode of the twelve value bits alone raises the set-1
+       flag, and the verdict fails a lookup that must pass. An equivalence proof against a patch with the same
+       fault would pass it.
+     - high
+     - The flag is ``active & route & (leaf value == 1)``, formed as D0 forms the null-route flag (plan, D1).
+     - The D1 bench's ``d1_verdict`` run (mode-off and enable-clear lookups while the macros hold a set-1 leaf
+       from a strict lookup, ``default_fail`` set); the sign-off fault ``d1_set1_flag_without_mode`` (run r35);
+       ``make d1-equiv-selftest``, which finds the flag without the mode term different from D1's layout.
+   * - D7
+     - Every spare is an x1. At SS an SDFHx1 or INVx1 output reaches the library's 320 ps transition near 22 fF,
+       about 125 um of wire at D0's fitted capacitance, and the register file stands 109 to 155 um of wire from
+       ``out_pass`` (run r34).
+     - medium
+     - The ``default_fail`` net runs through two spare INVs, each stage driving at most 100 um, and the change
+       stops with an error if a stage is longer.
+     - The change report's slew column (run r35: 82.5, 61.4 and 74.8 um, at most 235.3 ps on any new net) and
+       sign-off's electrical check on D1.
+   * - D8
+     - A read and a write of ``CTRL`` accepted at one ``clk_ctrl`` edge E. A ``clk_core`` flop loads at E + 1 ns
+       and ``rdata_q`` samples at E + 2 ns, so the read returns the new bits 1 and 2 with the old ``enable``, where
+       the interface says it returns the value before the write. The edge at which a new ``default_fail`` acts
+       was also unstated, so the model and the patch could differ on about 21 verdicts after each write.
+     - medium
+     - Both bits are ``clk_ctrl`` spare flops by the register file (clusters 6 and 63), and the interface notes
+       state that the first verdict using a new ``default_fail`` is the one registered at the third ``clk_core``
+       edge after the write is accepted; the model uses the same edge.
+     - The ``d1_verdict`` run's read and write of ``CTRL`` accepted at one edge with bits 1 and 2 changing, and
+       the ``d1_traffic`` run, which writes ``default_fail`` under back-to-back lookups and checks every verdict
+       against the model's edge (it fails with the model's edge one core edge early or late).
+   * - D9
+     - A write to ``CTRL`` with ``wstrb`` = 0000 leaves ``enable`` unchanged in D0, but a hold mux on the select
+       and the data alone loads bits 1 and 2.
+     - low
+     - The load term is ``write_ctrl_q & write_strobe_q[0]``, an AOI21 wired as a NOR2 of their QN, shared by both bits.
+     - The ``d1_verdict`` run's write of ``CTRL`` with ``wstrb`` = 0000 and bits 1 and 2 in the data.

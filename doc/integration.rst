@@ -8,7 +8,8 @@ Views
 -----
 
 ``make views`` builds the hand-off views of A0 under ``build/views``, of A1 under ``build/views-a1``, of B0 under
-``build/views-b0``, of C0 under ``build/views-c0`` and of D0 under ``build/views-d0``, and checks them: the LEF reads back with every port, each Liberty file has every port and an arc from ``clk_core`` to ``vrd_valid``, and the
+``build/views-b0``, of C0 under ``build/views-c0``, of D0 under ``build/views-d0`` and of D1 under
+``build/views-d1``, and checks them: the LEF reads back with every port, each Liberty file has every port and an arc from ``clk_core`` to ``vrd_valid``, and the
 fast model's clock-to-output is below the slow one's. The abstract blocks M1 to M7 and gives VDD and VSS as pins on
 the M8 and M9 straps, where the chip's grid joins them.
 
@@ -234,6 +235,67 @@ read every level's macros in most cycles; over a whole run that is mostly table 
 farthest below the north edge, and its margin is small off the alignments (2.85% at a move of 9 um in x), so the
 rule on the bump alignments matters for D0 as for A0. After a scan test the tables must be loaded again, since the
 first edges after ``scan_en`` falls act on the shifted state.
+
+D1, the metal stepping of D0
+----------------------------
+
+D1 is made from D0's layout as A1 was made from A0, from V1 up only, so D0 and D1 share one abstract (``make
+views`` finds ``build/views-d1/urpf.lef`` equal to D0's), one floorplan slot, one pin map and one set of bump
+alignments. Each has its own timing models, netlist and parasitics. For software the differences are these
+(interface notes, Default route and interrupt mask in D1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - D0
+     - D1
+   * - ``CTRL`` bit 1, ``default_fail``
+     - reads 0, ignores writes
+     - while set, a lookup whose leaf value is 1 fails in strict, feasible and loose modes
+   * - ``CTRL`` bit 2, ``empty_irq_mask``
+     - reads 0, ignores writes
+     - while set, ``IRQ_STATUS.empty_set`` does not raise ``irq``
+   * - ``STATUS`` bit 10, ``default_check``
+     - 0
+     - 1
+   * - First verdict that uses a new ``default_fail``
+     - (no such bit)
+     - the one registered at the third ``clk_core`` edge after the write is accepted
+
+Software keeps the default route's interfaces in set 1, and set 1 is an ordinary set while ``default_fail`` is
+clear. Mode off, and every lookup while ``CTRL.enable`` is clear, still pass. A driver that serves both steppings
+reads ``STATUS.default_check`` before it writes bits 1 and 2, and with both bits clear D1 answers every lookup and
+register access as D0.
+
+For the chip nothing else changes. The cells, their places, the ports, pins, pin order, outline, clock tree and M1
+are D0's (sign-off's frozen check against D0's routed layout, run r35), and the layout XOR of the two GDS files
+finds differences on V1 to V6 and M2 to M7 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - D0 (run r33)
+     - D1 (run r35)
+   * - Setup at SS, worst of both modes
+     - +90.0 ps
+     - +90.0 ps
+   * - Hold at FF, worst of both modes
+     - +13.1 ps
+     - +13.7 ps
+   * - Clock insertion at SS, skew over both clocks
+     - 310.1 ps, 29.5 ps
+     - 310.2 ps, 29.6 ps (the same tree; the rewired wires nearby add 0.1 ps)
+   * - Power on the workload's lookup traffic
+     - 126.7 mW
+     - 126.7 mW
+   * - Static drop at the origin alignment
+     - 2.64%
+     - 2.64% (VDD, leaf bank 4), as D0
+   * - Port timing budgets, pins, abstract
+     - D0's
+     - D0's, unchanged
 
 Pins and placement
 ------------------

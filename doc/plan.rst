@@ -909,31 +909,41 @@ reached 374 ps (run r32). On M6 and M7 a BUFx12f drives 100 um with less delay t
 wires, so D0 places the tree's buffers at most 100 um apart (``CTS_BUF_DISTANCE``): 9 to 10 levels, 310.1 ps of
 insertion and 29.5 ps of skew over both clocks (run r33).
 
-.. list-table:: Insertion of clk_core to its latest flip-flop at SS, with the 5% derate (run r30)
+.. list-table:: Insertion of clk_core to its latest flip-flop at SS, with the 5% derate (runs r30 and r33)
    :header-rows: 1
 
    * - Segment
      - Budget (ps)
-     - Measured (ps)
-   * - port, trunk and distribution to the taps
+     - First tree, r30 (ps)
+     - Signed-off tree, r33 (ps)
+   * - port, trunk and distribution to the tap buffer's input
      - 215
      - 282.1
-   * - tap buffer
+     - 242.4
+   * - tap buffer and its wire
      - 40
      - 20.6
+     - 25.3
    * - leaf buffer and wire
      - 45
      - 31.6
+     - 38.5
    * - 5% late derate and margin
      - 50
+     - included above
      - included above
    * - total
      - 350
      - 334.3
+     - 306.2
 
-The distribution runs 67 ps over its share, most of it the derate and three buffers that the builder stacked at
-the top of channel D, and the tap and leaf segments repay 33 ps of it. The signed-off tree (run r33) has 24 ps
-less insertion.
+On the first tree the distribution runs 67 ps over its share, most of it the derate and three buffers that the
+builder stacked at the top of channel D, and the tap and leaf segments repay 33 ps of it. On the signed-off tree,
+with a buffer at most every 100 um, the distribution runs 27 ps over and the tap and leaf segments repay 19 ps. Its
+latest flip-flop is ``u_level6.read_iif[10]``, ten cells from the port. The r33 column is read by ``make
+d0-clock-segments`` on the final DEF with sign-off's SS parasitics (leaf buffer: the cell that drives the
+flip-flop, tap buffer: the cell that drives the leaf buffer). Its total is 2.7 ps under the clock-tree check's
+308.9 ps, which was read on the layout tool's timer with the flow's own extraction.
 
 Global route
 ~~~~~~~~~~~~
@@ -944,4 +954,129 @@ Channel B follows at 3 to 15%, and the others stay under 10%. Global route's est
 fitted to sign-off's extraction of the first D0 layout (``make d0-layer-rc``, written to ``flow/layer_rc_d0.tcl``),
 within 10% of C0's fit on every layer.
 
+Global route on the signed-off tree ends with no gcell edge over capacity. The router prints the overflow after
+each extra iteration and stops at the first that leaves none, so its last printed figure (101 tracks on 101 edges in
+run r33, 58 in r32) is the one before the final iteration. Those 101 edges were all M6, one track over each, where
+the update unit's write-data bus crosses the 256x256 macros of levels 8 and 9, at least 70 um from any net of D1.
+The figure follows neither the layer values nor the buffer distance: on the same tree C0's values leave 45, and on a
+tree with buffers every 80 um D0's values leave 3 (run r34, whose r33 case ``make d0-overflow-trial`` repeats).
+
 .. image:: images/d0_congestion.png
+
+D1, the metal stepping of D0
+----------------------------
+
+D1 is made from D0's routed layout as A1 was made from A0: spares are rewired from V1 up, and nothing is added,
+moved or resized. Both revisions ship. D1 adds two control bits and a status bit, and is signed off at D0's targets
+and limits (``signoff/urpf_d1.toml``, which includes D0's limits file and bumps).
+
+* ``CTRL.default_fail`` (bit 1). Software keeps the default route's interfaces in set 1. While the bit is set a
+  lookup whose leaf value is 1 fails in strict, feasible and loose modes. Mode off, and every lookup while
+  ``CTRL.enable`` is clear, still pass whatever the SRAM outputs hold, so the set-1 flag carries the mode term as
+  D0's null-route flag does.
+* ``CTRL.empty_irq_mask`` (bit 2). While it is set, ``IRQ_STATUS.empty_set`` is still set but does not raise
+  ``irq``.
+* ``STATUS.default_check`` (bit 10) reads 1.
+
+Both bits are ``clk_ctrl`` registers by the register file, loaded when ``write_ctrl_q`` and ``write_strobe_q[0]``
+are both high, so they keep ``enable``'s rules for strobes and same-edge reads. The verdict takes
+``default_fail`` as a level. The first verdict that uses a new value is the one registered at the third
+``clk_core`` edge after the write is accepted (interface notes, Default route and interrupt mask in D1).
+
+Readiness of D0
+~~~~~~~~~~~~~~~
+
+D0's signed-off layout (run r33) was read before the script was written (``make d1-readiness``, run r34), on the
+final DEF with sign-off's parasitics.
+
+.. list-table:: Slack at the D inputs that D1 feeds, r33
+   :header-rows: 1
+
+   * - D input
+     - Clock
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``u_verdict.out_pass``
+     - clk_core
+     - 591.8
+     - 46.5
+   * - ``u_regs.irq_q``
+     - clk_ctrl
+     - 666.6
+     - 33.8
+   * - ``u_axi.rdata_q[1]``, ``[2]``, ``[10]``
+     - clk_ctrl
+     - 503.7, 493.1, 528.9
+     - 51.6, 51.6, 47.2
+   * - ``u_set.read_null_route`` (the set stage's flag input that the new flag copies)
+     - clk_core
+     - 563.6
+     - 57.7
+   * - ``u_set.check_null_route``
+     - clk_core
+     - 824.4
+     - 28.9
+
+Every D input keeps at least 490 ps of setup, against the 300 ps that A0 held for A1. The worst path from a
+``clk_ctrl`` register to a ``clk_core`` register, the crossing that ``default_fail`` adds, keeps 159.1 ps.
+
+All 71 clusters are free in D0, since A1's function is in its RTL. Three clusters with a ``clk_ctrl`` flop stand
+within 60 um of the register file's ``enable_q`` (6 at 19.7 um, 63 at 44.7 um, 2 at 53.9 um), and eight with a
+``clk_core`` flop within 60 um of the set stage (32 at 1.0 um and 31 at 17.9 um the nearest). ``u_verdict.out_pass``
+stands at (213.1, 82.8) um, west of set bank 1 under column 7 and below the set stage, not in channel E: 112 um of
+wire from the register file's east half and 109 to 155 um from the three ``clk_ctrl`` flops. The
+``default_fail`` net therefore needs at least one repeater for stages of at most 100 um.
+
+Global route's usage over these clusters, and along 4 um corridors from the register file through the south band
+and up to the set stage and ``out_pass``, stays under 100% in every gcell. The worst are M2 and M3 gcells in the
+band where the cells take their pins (up to 100% at single gcells), and M4 to M7 stay under 90%.
+
+As built
+~~~~~~~~
+
+The change (``flow/eco_d1.tcl``, run r35) takes each group to the nearest cluster that has the cells it needs free,
+settling the closest pair first. Every term is built from the registers' QN. An AO22 with both halves on one pair
+serves as an AND2, so no input of a spare in use stays on its tie net.
+
+.. list-table:: D1's spare cells (run r35)
+   :header-rows: 1
+
+   * - Change
+     - Clusters (distance)
+     - Cells
+     - Next state built
+   * - set-1 flag, decode
+     - 33 (15.2 um), 40 (33.3 um), 32, 31
+     - 4 NAND2, 2 NOR2, AOI21, 3 AO22
+     - ``active & route & value[8:1] == 0 & value[0]``, with ``route`` the AND3 that feeds ``read_route``
+   * - set-1 flag, read and check stages
+     - 32 (1.0 um), 31 (18.6 um)
+     - 2 ``clk_core`` scan flops, INV
+     - the flag, then the flag a cycle later
+   * - ``out_pass``
+     - 24 (10.5 um)
+     - AO22
+     - ``D & ~check_flag | D & ~default_fail``
+   * - ``default_fail``, ``empty_irq_mask``
+     - 6 (19.7 um), 63 (44.7 um)
+     - 2 ``clk_ctrl`` scan flops, 2 AO22, 2 NOR2, AOI21, 2 INV
+     - ``~ctrl_rst & (load ? data : bit)``, ``load = write_ctrl & write_strobe[0]``
+   * - ``default_fail`` repeaters
+     - 14, 64
+     - 2 INV
+     - stages of 82.5, 61.4 and 74.8 um
+   * - read data bits 1, 2 and 10
+     - 2 (2.5 um), 0 (27.0 um), 7 (22.8 um)
+     - AOI21, 3 NOR2, 3 AO22, INV (the control reset for the read data)
+     - ``D | read_step & read_ctrl & bit & ~ctrl_rst``, and ``D | read_step & read_status & ~ctrl_rst``
+   * - ``irq``
+     - 15 (39.1 um)
+     - INV, NOR2
+     - the empty-set pin of the AO332 takes ``flag & ~mask``, a NOR2 of the flag's QN and the mask
+
+The empty-set flag reaches the AO332 through an INVxp33 whose net also feeds read data bit 2. A first version took
+``flag & ~mask`` from that net, and the added load 39 um away slowed it to 337 ps at SS, over the library's 320 ps,
+so the NOR2 takes the flag from its flop's QN instead. The change uses 35 spare cells of 13 clusters, four of them
+flops, and leaves 58 clusters untouched. After it every D input that D1 feeds keeps at least 341 ps of setup at SS,
+and the new flops at least 16.4 ps of hold at FF (flow extraction; run r35).
+

@@ -79,15 +79,15 @@ macros. No clock net is among them, and the nearest lies 69.9 um from the D1 reg
 With one setting changed at a time, the figure printed before the last iteration moved as follows (every run ended
 with no overflow):
 
-==============================  ============  ========================  ===========
-Tree, layer values              First routes  Overflow after iterations  Last figure
-==============================  ============  ========================  ===========
-r33 (100 um), D0's (the flow)   41,197        294, 119, 116, 101, 0     101
-r33 (100 um), C0's              41,195        341, 176, 50, 45, 0       45
-80 um, D0's                     42,161        209, 175, 91, 3, 0        3
-80 um, C0's                     42,119        83, 58, 58, 58, 0         58
-r32 (60 um), D0's (r32's log)   42,211        132, 92, 58, 0            58
-==============================  ============  ========================  ===========
+=============================  ============  =========================  ===========
+Tree, layer values             First routes  Overflow after iterations  Last figure
+=============================  ============  =========================  ===========
+r33 (100 um), D0's (the flow)  41,197        294, 119, 116, 101, 0      101
+r33 (100 um), C0's             41,195        341, 176, 50, 45, 0        45
+80 um, D0's                    42,161        209, 175, 91, 3, 0         3
+80 um, C0's                    42,119        83, 58, 58, 58, 0          58
+r32 (60 um), D0's (r32's log)  42,211        132, 92, 58, 0             58
+=============================  ============  =========================  ===========
 
 Both the layer values and the buffer distance change global route, but the last printed figure follows neither,
 because it is the residue one iteration before the router's negotiation ends. D0's settings and layout are unchanged.
@@ -101,14 +101,14 @@ Clock segments of r33
 final DEF with sign-off's SS parasitics, and walks its clock path back to the port. The leaf buffer is the cell that
 drives the flip-flop, the tap buffer the cell that drives the leaf buffer.
 
-=====================================================  ========  ==========  ==========
-Segment                                                Budget    r30 (ps)    r33 (ps)
-=====================================================  ========  ==========  ==========
-port, trunk and distribution to the tap buffer's input 215       282.1       242.4
-tap buffer (BUFx6f) and its wire                       40        20.6        25.3
-leaf buffer (BUFx4) and wire                           45        31.6        38.5
-total                                                  350       334.3       306.2
-=====================================================  ========  ==========  ==========
+======================================================  ===========  ========  ========
+Segment                                                 Budget (ps)  r30 (ps)  r33 (ps)
+======================================================  ===========  ========  ========
+port, trunk and distribution to the tap buffer's input  215          282.1     242.4
+tap buffer (BUFx6f) and its wire                        40           20.6      25.3
+leaf buffer (BUFx4) and wire                            45           31.6      38.5
+total                                                   350          334.3     306.2
+======================================================  ===========  ========  ========
 
 The latest flip-flop is ``u_level6.read_iif[10]``, ten cells from the port. The total is 2.7 ps under the
 clock-tree check's 308.9 ps, which was read on the layout tool's timer with the flow's own extraction.
