@@ -131,6 +131,11 @@ named under the table's exceptions by group (the change's own nets by one patter
 reason; the layout XOR stands for M1. The worst setup and
 hold paths are D0's. Both faults are caught in the bench run that carries D1's verdict, traffic and mask runs.
 
+``make signoff`` from an empty build folder on commit 88d67f8 then built A0, A1, B0, C0, D0 and D1 once each in 158
+minutes, gave SIGNOFF PASS for all six with their records matched and passed every own check ("signoff: 0 steps
+failed"). Its D1 DEF is byte for byte this run's, and A0's, A1's, B0's, C0's and D0's are those of the previous
+whole run.
+
 Checks
 ------
 

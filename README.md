@@ -97,10 +97,10 @@ runs/signoff.csv), and its own checks pass on that layout: the floorplan check w
 utilization (and its wrong-outline case failing), the clock-tree check with the rule, the final check with
 spares and utilization, scan shift and four-state reset simulation of the final netlist, the drop at the other
 three alignments and at four moves off them, and C0's views. `signoff run --release` passed for signoff/urpf_c0.toml on that layout (31 passed, record matched). `make
-signoff` from an empty build folder on commit 6edf8b3 (later commits change only documents and records) built
-A0, A1, B0, C0 and D0 once each, gave SIGNOFF PASS for all five with their recorded figures matched, and passed
-every own check, each bad case failing ("signoff: 0 steps failed", 119 minutes); the five final DEFs are byte for
-byte those of the builds before it (the previous whole run's A0, A1 and B0, C0's r28 and D0's r33). Closed
+signoff` from an empty build folder on commit 88d67f8 (later commits change only documents and records) built
+A0, A1, B0, C0, D0 and D1 once each, gave SIGNOFF PASS for all six with their recorded figures matched, and passed
+every own check, each bad case failing ("signoff: 0 steps failed", 158 minutes); the six final DEFs are byte for
+byte those built before it (the previous whole run's A0, A1, B0, C0 and D0, and D1's r35). Closed
 in detail:
 
 - A0: specification, RTL (frozen at commit a85dd22), reference model and bench; the clock stage with its
