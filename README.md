@@ -55,7 +55,7 @@ specification's 1.2 GHz grade; C0's and D0's are A0's but for the outline, and D
 | Clock nets above the leaves with the double-spacing rule | all | 82 of 82 | unchanged | all | 112 of 112 | all | 102 of 102 | all | 129 of 129 | 129 of 129 | clock-tree check |
 | SLVT share | at most 32% of cells | 8.3% | 8.3% | at most 32% | 10.1% | at most 32% | 1.6% | at most 32% | 5.6% | 5.6% | final check |
 | Utilization | 52% at the start | 51.9% placed, 52.2% routed | 52.2% | A0's core | 52.3% placed, 53.0% routed | what the outline gives, about 63% | 61.8% placed, 62.2% routed | 52% at the start | 52.0% placed, 52.2% routed | 52.2% | floorplan and final checks |
-| Die area | 50,500 to 51,100 um2 | 51,074 um2 | 51,074 um2 | A0's outline, 50,500 to 51,100 um2 | 51,074 um2, outline, ports, pins and pin order as A0 | at most 43,400 um2, about 1.4:1 | 43,231 um2, 244.08 x 177.12 um, ports as A0 | at most 71,000 um2, about 1.4:1 | 69,200 um2, 311.04 x 222.48 um, ports as A0 | 69,200 um2, D0's outline, ports, pins and pin order | sign-off goals and frozen, floorplan check |
+| Die area | 50,500 to 51,100 um2 | 51,074 um2 | 51,074 um2 | A0's outline, 50,500 to 51,100 um2 | 51,074 um2, outline, ports, pins and pin order as A0 | at most 43,400 um2, about 1.4:1 | 43,231 um2, 244.08 x 177.12 um, ports as A0 | 68,800 to 69,600 um2 round the fixed outline, about 1.4:1 | 69,200 um2, 311.04 x 222.48 um, ports as A0 | 69,200 um2, D0's outline, ports, pins and pin order | sign-off goals and frozen, floorplan check |
 | Abstract (LEF) | | | same file as A0's | same pins as A0 | same file as A0's | its own | its own, checked | its own | its own, checked | same file as D0's | make views |
 | Signal layers | M2 to M7 | M2 to M7 | M2 to M7, no M1 wire | up to M7 | M2 to M7 | up to M7 | M2 to M7 | up to M7 | M2 to M7 | M2 to M7, no M1 wire | sign-off routing, layout XOR |
 | Static IR drop per rail, four bump alignments | at most 3% | 2.74% worst | 2.74% worst | at most 3%, SRAM figures x1.2 | 2.13% worst | at most 3%, and off the alignments | 1.21% worst, 1.59% at four moves off them | at most 3%, and off the alignments | 2.64% worst, 2.85% at four moves off them | 2.64% at the origin, as D0; D0's other alignments stand (same power) | sign-off, alignment runs |
