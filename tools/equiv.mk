@@ -123,6 +123,9 @@ equiv-synth: $(EQUIV_SYNTH_INPUT) $(CHECKS_SYNTH_NETLIST) $(CHECKS_DIR)/referenc
 
 # PLACED NETLIST
 # Scan is compared in functional mode, with scan_en held low and the scan outputs taken off both sides.
+# EQUIV_HOLD, where given, holds more input bits for the whole run (name=value words, one bit each); a
+# difference found so is a difference without them too.
+equiv_held = $(foreach bit,$(EQUIV_HOLD),$(equiv_comma) '$(word 1,$(subst =, ,$(bit)))': $(word 2,$(subst =, ,$(bit))))
 EQUIV_PLACED_INPUT = $(or $(NETLIST),$(PLACED_NETLIST))
 
 equiv-placed: $(EQUIV_PLACED_INPUT) $(CHECKS_SYNTH_NETLIST) $(CHECKS_DIR)/reference/no_scan_out.v
@@ -130,7 +133,7 @@ equiv-placed: $(EQUIV_PLACED_INPUT) $(CHECKS_SYNTH_NETLIST) $(CHECKS_DIR)/refere
 	mkdir -p $(CHECKS_DIR)/equiv-placed/in
 	tclsh $(PROJECT_DIR)/checks/drop_output.tcl $(EQUIV_PLACED_INPUT) $(CHECKS_DIR)/equiv-placed/in/netlist.v \
 	  $(CHECKS_TOP) scan_out
-	$(call equiv_job,$(CHECKS_DIR)/equiv-placed,$(CHECKS_DIR)/reference/no_scan_out.v,scan_en: 0)
+	$(call equiv_job,$(CHECKS_DIR)/equiv-placed,$(CHECKS_DIR)/reference/no_scan_out.v,scan_en: 0$(equiv_held))
 	$(call equiv_pass,$(CHECKS_DIR)/equiv-placed,equiv-placed,$(EQUIV_PLACED_INPUT))
 
 # SELF-TEST
