@@ -174,7 +174,7 @@ C0_OWN = c0-floorplan-check c0-clock-tree c0-final-check c0-final-check-selftest
 D0_OWN = d0-rtl-equiv d0-rtl-equiv-selftest d0-floorplan-check d0-clock-tree d0-final-check d0-final-check-selftest \
 	d0-reset-sim d0-scan-shift d0-ir-alignments d0-views d0-hold-report d0-setup-report
 D1_OWN = d1-readiness d0-clock-segments bench-d1-on-d0 d1-equiv d1-equiv-selftest d1-xor d1-xor-selftest \
-	d1-clock-tree d1-final-check d1-reset-sim d1-reset-selftest d1-scan-shift d1-views
+	d1-clock-tree d1-final-check d1-reset-sim d1-reset-selftest d1-scan-shift d1-ir-alignments d1-views
 
 signoff:
 	rm -rf $(FLOW_WORK) $(CHECKS_DIR) $(A1_WORK) $(A1_VIEWS_DIR) $(B0_WORK) $(B0_VIEWS_DIR) $(C0_WORK) $(C0_VIEWS_DIR) \

@@ -92,9 +92,14 @@ d1-equiv: $(D1_WORK)/rtl.done $(D1_FLOW)/eco.done
 	$(D1_EQUIV) RTL_FILES='$(D1_RTL_FILES)' CHECKS_DIR=$(D1_CHECKS_DIR) PLACED_NETLIST=$(D1_CHECKS_DIR)/final/urpf.v
 
 # The same netlist against a copy of the patched RTL whose set-1 flag leaves out the mode term must be found
-# different (exit 1).
+# different (exit 1). The job holds the AXI write channel on a write of CTRL with default_fail set, so that
+# the search reaches the difference within about 60 frames of the resets. With these inputs free it needed a
+# walk of 1,678 frames, which runs beside the search for a relation only where the checker has a thread to
+# spare: 104 to 109 s on four threads, and no answer after 2,348 s on one (run r36).
 D1_SELFTEST_RTL = build/d1/equiv-selftest-rtl
 D1_SELFTEST_FILES = $(patsubst build/d1/rtl/%,$(D1_SELFTEST_RTL)/%,$(D1_RTL_FILES))
+D1_SELFTEST_CTRL_WRITE = s_axi_awvalid=1 s_axi_wvalid=1 s_axi_bready=1 s_axi_wstrb[0]=1 s_axi_wdata[1]=1 \
+	$(foreach bit,0 1 3 4 5 6 7 8 9 10 11,s_axi_awaddr[$(bit)]=0) s_axi_awaddr[2]=1
 
 d1-equiv-selftest: $(D1_WORK)/rtl.done $(D1_FLOW)/eco.done
 	rm -rf $(PROJECT_DIR)/$(D1_SELFTEST_RTL) $(D1_CHECKS_DIR)-selftest
@@ -104,10 +109,10 @@ d1-equiv-selftest: $(D1_WORK)/rtl.done $(D1_FLOW)/eco.done
 	! cmp -s $(PROJECT_DIR)/$(D1_SELFTEST_RTL)/urpf_set_stage.v $(D1_RTL_DIR)/urpf_set_stage.v \
 	  || { echo "d1-equiv-selftest: the set stage could not be changed"; exit 1; }
 	if $(D1_EQUIV) RTL_FILES='$(D1_SELFTEST_FILES)' CHECKS_DIR=$(D1_CHECKS_DIR)-selftest \
-	    PLACED_NETLIST=$(D1_CHECKS_DIR)-selftest/final/urpf.v; then \
+	    PLACED_NETLIST=$(D1_CHECKS_DIR)-selftest/final/urpf.v EQUIV_HOLD='$(D1_SELFTEST_CTRL_WRITE)'; then \
 	  echo "d1-equiv-selftest: D1's layout passed against a set-1 flag without the mode term"; exit 1; fi
-	@status=$$(cat $(D1_CHECKS_DIR)-selftest/equiv-placed/status); \
-	if [ "$$status" = 1 ]; then echo "d1-equiv-selftest: the set-1 flag without the mode term differs from D1's layout, as expected"; \
+	@status=$$(cat $(D1_CHECKS_DIR)-selftest/equiv-placed/status); seconds=$$(cat $(D1_CHECKS_DIR)-selftest/equiv-placed/seconds); \
+	if [ "$$status" = 1 ]; then echo "d1-equiv-selftest: the set-1 flag without the mode term differs from D1's layout in $$seconds s, as expected"; \
 	else echo "d1-equiv-selftest: FAIL, exit $$status where 1 was expected"; exit 1; fi
 
 # LAYOUT XOR
@@ -166,6 +171,30 @@ d1-views: d1-gds d0-views
 	$(MAKE) --no-print-directory views A1_VIEWS_ONLY=1 FLOW_RESULTS=$(D1_RESULTS) VIEWS_DIR=$(D1_VIEWS_DIR) \
 	  VIEWS_LAYOUT=$(D1_FLOW)/layout.done
 	cmp $(D0_VIEWS_DIR)/urpf.lef $(D1_VIEWS_DIR)/urpf.lef && echo "d1-views: the D1 abstract equals D0's"
+
+# DROP AT THE OTHER BUMP ALIGNMENTS
+# D1 keeps D0's grid, so its feed files come from D0's floorplan as in d0-ir-alignments: the other three
+# alignments and the four moves, each with its own feed file and run folder, on D1's layout and workload.
+D1_IR_OUT = build/d1
+
+.PHONY: d1-ir-alignments
+d1-ir-alignments: d1-gds
+	mkdir -p $(D1_WORK)/bumps
+	@for alignment in $(D0_ALIGNMENTS); do \
+	  $(D0_MAKE) bumps BUMP_OFFSET_X=$${alignment%_*} BUMP_OFFSET_Y=$${alignment#*_} \
+	    BUMP_TOML=$(D1_WORK)/bumps/$$alignment.toml BUMP_LOG=$(D1_WORK)/bumps/$$alignment.log || exit 1; \
+	done
+	$(D0_MAKE) bumps BUMP_TOML=$(D1_WORK)/bumps/0_0.toml BUMP_LOG=$(D1_WORK)/bumps/0_0.log
+	cmp $(D1_WORK)/bumps/0_0.toml $(PROJECT_DIR)/signoff/urpf_d0_bumps.toml && echo "d1-ir-alignments: D0's grid gives the committed feed file"
+	@for alignment in $(D0_ALIGNMENTS); do \
+	  signoff run signoff/urpf_d1.toml --only power,ir -j 2 -D bumps=$(D1_IR_OUT)/bumps/$$alignment.toml \
+	    --out $(D1_IR_OUT)/ir-$$alignment > $(D1_WORK)/ir-$$alignment.log 2>&1 & \
+	done; wait
+	@failed=0; for alignment in $(D0_ALIGNMENTS); do \
+	  python3 -c 'import json, sys; checks = json.load(open(sys.argv[2]))["checks"]; \
+	    [print("alignment", sys.argv[1], item["name"], item["status"], item["text"]) for item in checks["ir"]["items"]]; \
+	    sys.exit(checks["ir"]["status"] != "pass")' $$alignment $(D1_IR_OUT)/ir-$$alignment/report.json || failed=1; \
+	done; test $$failed -eq 0
 
 # READINESS OF D0
 # Read on D0's routed layout before the change: slack at the D inputs that D1 feeds, the spare clusters within

@@ -1,4 +1,4 @@
-include = ["signoff/urpf_d0.limits.toml", "signoff/urpf_d0_bumps.toml"]
+include = ["signoff/urpf_d0.limits.toml", "$bumps"]
 name = "urpf_d1"
 design = "design_d1.json"
 
@@ -6,11 +6,13 @@ design = "design_d1.json"
 related_clocks = [["clk_core", "clk_ctrl"]]
 
 [vars]
+bumps = "signoff/urpf_d0_bumps.toml"
 d0 = "build/d0/flow"
 d1 = "build/d1"
 workload = "+test=workload +revision=1 +period_ns=1.0 +deep_nodes=256 +leaves=8192 +default_check=1"
 
 # POWER
+# Other bump alignments are analysed with -D bumps=.
 # Averaged over the workload's lookup traffic, after the tables are programmed, as for D0.
 [power]
 workload = "$workload"
