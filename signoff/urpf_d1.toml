@@ -138,12 +138,21 @@ modes = ["shift"]
 reason = "asynchronous reset pins, held inactive while the chains shift"
 
 # FAULTS
-# The two faults of the D1 change that its bench must catch: the set-1 flag without the mode term, and an
-# interrupt that ignores the mask.
+# The faults of the D1 change that its bench must catch: the set-1 flag without the mode term, an interrupt
+# that ignores the mask, and default_fail cleared by the control reset one clk_ctrl edge late or acting one
+# edge early (the joined reset runs check the verdicts at the clearing edge).
 [[fault]]
 patch = "tests/cases/d1_set1_flag_without_mode.patch"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/d1_mask_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/d1_bits_clear_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/d1_bits_clear_early.patch"
 fails = "bench"

@@ -326,9 +326,9 @@ task d1_toggle_stream(int writes);
     if (!pass_at.exists(edge_index + 2) || !pass_at.exists(edge_index + 3))
       fail($sformatf("bench: no verdict at edge %0d or %0d", edge_index + 2, edge_index + 3));
     else if (pass_at[edge_index + 2] != new_value[k] || pass_at[edge_index + 3] != !new_value[k])
-      fail($sformatf({"CTRL.default_fail written to %0d at edge %0d: verdicts at edges %0d and %0d pass %0d and %0d, ",
-                      "expected %0d and %0d"}, new_value[k], edge_index, edge_index + 2, edge_index + 3,
-                     pass_at[edge_index + 2], pass_at[edge_index + 3], new_value[k], !new_value[k]));
+      fail({$sformatf("CTRL.default_fail written to %0d at edge %0d: ", new_value[k], edge_index),
+            $sformatf("verdicts at edges %0d and %0d pass %0d and %0d, expected %0d and %0d", edge_index + 2,
+                      edge_index + 3, pass_at[edge_index + 2], pass_at[edge_index + 3], new_value[k], !new_value[k])});
   end
   $display("INFO CTRL.default_fail written %0d times under traffic, %0d verdicts recorded", accept.size(),
            pass_at.size());
@@ -610,6 +610,88 @@ task d1_reset_at_write(bit core, bit ctrl, int offset);
   wait_lookups_drained();
 endtask
 
+// A reset under a stream of set-1 lookups with default_fail set, the mask clear in even trials so that irq is
+// high before the reset. The control reset clears default_fail at the first clk_ctrl edge after the one at
+// which it takes effect, so the verdict registered at that clearing edge fails and the next two pass. irq
+// tells the edge where it was high, and the pin's timing does otherwise. With both resets the core pin falls
+// eight core cycles after the control pin, so that those verdicts still leave before the core reset.
+int irq_clear_checks;                            // clearing edges that irq told
+int pin_clear_checks;                            // clearing edges from the pin's timing
+task d1_reset_stream(bit core, bit ctrl, int trial);
+  bit pass_at [longint];
+  bit done;
+  bit irq_high;
+  longint rise;
+  longint fall;
+  longint clear_edge;
+  string source;
+  real fraction;
+  generator_percent = 0;
+  wr(REG_CTRL, trial[0] ? 32'd7 : 32'd3);
+  clear_flag();
+  mask_event(trial[1], 2'(1 + trial % 3), rise);
+  fraction = ((trial / 4) % 2) ? 0.85 : 0.2;
+  for (int i = 0; i < 70 + unroll_guard; i++) push_lookup(default_lookup());
+  done = 0;
+  irq_high = 0;
+  fall = -1;
+  ctrl_align();
+  fork
+    begin
+      cycles(32 + (trial / 2) % 2);
+      #(fraction * period_ns);
+      irq_high = (at_irq === 1'b1);
+      irq_fall_edge = -1;
+      if (core && ctrl) begin
+        set_ctrl_pin(0);
+        fall = ctrl_fall;
+        #(8 * period_ns);
+        reset_pulse(1'b1, 1'b0, 8);
+        set_ctrl_pin(1);
+      end else begin
+        reset_pulse(core, ctrl, 8);
+        fall = ctrl_fall;
+      end
+      wait_out_of_reset();
+      cycles(4);
+      done = 1;
+    end
+    begin
+      while (!done) begin
+        @(posedge clk_core);
+        if (at_vrd_valid === 1'b1) pass_at[cyc - 1] = at_vrd_pass;
+      end
+    end
+  join
+  directed.delete();
+  wait_lookups_drained();
+  cycles(10);
+
+  // Verdicts around the clearing edge
+  if (ctrl) begin
+    if (!trial[0] && !irq_high) fail("bench: irq low before a control reset with the flag set and the mask clear");
+    if (irq_high && irq_fall_edge > fall) begin
+      clear_edge = irq_fall_edge;
+      source = "irq";
+      irq_clear_checks++;
+    end else begin
+      if (ctrl_fall_on_edge) fail("bench: the control pin fell at a clk_ctrl edge, where its edge is not known");
+      clear_edge = fall + 4;
+      source = "the pin";
+      pin_clear_checks++;
+    end
+    for (longint e = clear_edge; e <= clear_edge + 2; e++) begin
+      if (!pass_at.exists(e))
+        fail($sformatf("bench: no verdict at edge %0d around a control reset", e));
+      else if (pass_at[e] != (e != clear_edge))
+        fail({$sformatf("set-1 verdict at edge %0d passes %0d, expected %0d ", e, pass_at[e], e != clear_edge),
+              $sformatf("with CTRL.default_fail cleared at edge %0d, told by %s", clear_edge, source)});
+    end
+  end
+  stop_lookups();
+  check_counters();
+endtask
+
 task test_d1_resets(bit core, bit ctrl);
   d1_required();
   watchdog_limit = cyc + 200000;
@@ -620,6 +702,13 @@ task test_d1_resets(bit core, bit ctrl);
   d1_tables();
   for (int trial = 0; trial < 8 + unroll_guard; trial++) d1_reset_trial(core, ctrl, trial);
   for (int offset = 0; offset < 12 + unroll_guard; offset++) d1_reset_at_write(core, ctrl, offset);
+  for (int trial = 0; trial < 8 + unroll_guard; trial++) d1_reset_stream(core, ctrl, trial);
+  if (ctrl) begin
+    $display("INFO CTRL.default_fail checked at its clearing edge after %0d control resets, told by irq in %0d",
+             irq_clear_checks + pin_clear_checks, irq_clear_checks);
+    if (irq_clear_checks == 0 || pin_clear_checks == 0)
+      fail("bench: the clearing edge of default_fail was not told both by irq and by the pin");
+  end
   wr(REG_CTRL, 7);
   generator_percent = 100;
   cycles(300);
