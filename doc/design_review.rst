@@ -168,7 +168,9 @@ test or run has not been made yet.
      - The flag is ``active & route & (leaf value == 1)``, formed as D0 forms the null-route flag (plan, D1).
      - The D1 bench's ``d1_verdict`` run (mode-off and enable-clear lookups while the macros hold a set-1 leaf
        from a strict lookup, ``default_fail`` set); the sign-off fault ``d1_set1_flag_without_mode`` (run r35);
-       ``make d1-equiv-selftest``, which finds the flag without the mode term different from D1's layout.
+       ``make d1-equiv-selftest``, which finds the flag without the mode term different from D1's layout (run
+       r36: with the AXI write channel held on a write of ``CTRL``, at frame 62 to 344 of a trace from the
+       resets).
    * - D7
      - Every spare is an x1. At SS an SDFHx1 or INVx1 output reaches the library's 320 ps transition near 22 fF,
        about 125 um of wire at D0's fitted capacitance, and the register file stands 109 to 155 um of wire from

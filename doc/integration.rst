@@ -293,6 +293,9 @@ finds differences on V1 to V6 and M2 to M7 only.
    * - Static drop at the origin alignment
      - 2.64%
      - 2.64% (VDD, leaf bank 4), as D0
+   * - Worst static drop at the other three alignments, and at four moves off them
+     - 2.60%, 2.85%
+     - 2.60% (VSS), 2.85% (VDD at the 9 um move), run r36
    * - Port timing budgets, pins, abstract
      - D0's
      - D0's, unchanged

@@ -33,3 +33,4 @@ r32,3eaea0c (D0 with its fitted layer values),D0 to GDS; clock-tree check (inser
 r33,3eaea0c (flow of 873ab47; clock buffers every 100 um),D0 whole sign-off run: SIGNOFF PASS,90.0,0.0,117.5,0.0,13.1,0 (101 before the last iteration),0,3560,52.2,5.6,r33_d0_signoff.rst
 r34,3eaea0c (the r33 layout; nothing built),D1 readiness read on the r33 layout: D-input slack; spares within reach; usage; overflow trials; clock segments,90.0,0.0,118.6,0.0,13.5,0,not run,3560,52.2,5.6,r34_d1_readiness.rst
 r35,2570923 (D1 patch; flow of commit 88d67f8),D1 metal change on the r33 layout and D1 whole sign-off: SIGNOFF PASS,90.0,0.0,111.6 (flow extraction),0.0,13.7,0 (incremental route of the change),0,3560,52.2,5.6,r35_d1_change.rst
+r36,2570923 (D1 patch; the r35 layout; bench of commit 587d633),D1 hardening: equivalence self-test times and its held write channel; model reset edge and two faults; D1 sign-off again: SIGNOFF PASS; drop at the other alignments and moves,90.0,0.0,111.6 (flow extraction),0.0,13.7,0 (the r35 layout),0,3560,52.2,5.6,r36_d1_hardening.rst

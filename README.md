@@ -17,9 +17,14 @@ drawing of the other base layouts is [doc/images/b0_layout.png](doc/images/b0_la
 [doc/images/d0_layout.png](doc/images/d0_layout.png) (D0, run r33, `make d0-picture`), from which D1 differs
 only in a few wires from V1 up.
 
-## Release 1.4
+## Release 1.4.1
 
-Release 1.4 adds D1 to the layouts of release 1.3. A0 is the base layout at 1.0 GHz. A1 is a metal-only stepping
+Release 1.4.1 holds the six layouts of release 1.4 unchanged, their final DEFs byte for byte, and hardens D1's
+checks (run r36): the equivalence self-test takes a shorter route to its difference and ends in about a minute on
+four threads, the bench's model takes the one edge at which the control reset clears D1's two bits, with a late
+and an early copy of that clear as sign-off faults, and D1's drop was run at D0's other alignments and moves.
+
+Release 1.4 added D1 to the layouts of release 1.3. A0 is the base layout at 1.0 GHz. A1 is a metal-only stepping
 of it in which a loose lookup that ends on the null-route set fails, a sticky empty-set flag raises the interrupt,
 and `STATUS` bit 8 reads 1 (see the interface notes for the register map of each revision). B0 is a new layout of
 A1's function at 1.2 GHz in A0's outline, with A0's pins and pin order, so that its abstract is the same file as
@@ -58,7 +63,7 @@ specification's 1.2 GHz grade; C0's and D0's are A0's but for the outline, and D
 | Die area | 50,500 to 51,100 um2 | 51,074 um2 | 51,074 um2 | A0's outline, 50,500 to 51,100 um2 | 51,074 um2, outline, ports, pins and pin order as A0 | at most 43,400 um2, about 1.4:1 | 43,231 um2, 244.08 x 177.12 um, ports as A0 | 68,800 to 69,600 um2 round the fixed outline, about 1.4:1 | 69,200 um2, 311.04 x 222.48 um, ports as A0 | 69,200 um2, D0's outline, ports, pins and pin order | sign-off goals and frozen, floorplan check |
 | Abstract (LEF) | | | same file as A0's | same pins as A0 | same file as A0's | its own | its own, checked | its own | its own, checked | same file as D0's | make views |
 | Signal layers | M2 to M7 | M2 to M7 | M2 to M7, no M1 wire | up to M7 | M2 to M7 | up to M7 | M2 to M7 | up to M7 | M2 to M7 | M2 to M7, no M1 wire | sign-off routing, layout XOR |
-| Static IR drop per rail, four bump alignments | at most 3% | 2.74% worst | 2.74% worst | at most 3%, SRAM figures x1.2 | 2.13% worst | at most 3%, and off the alignments | 1.21% worst, 1.59% at four moves off them | at most 3%, and off the alignments | 2.64% worst, 2.85% at four moves off them | 2.64% at the origin, as D0; D0's other alignments stand (same power) | sign-off, alignment runs |
+| Static IR drop per rail, four bump alignments | at most 3% | 2.74% worst | 2.74% worst | at most 3%, SRAM figures x1.2 | 2.13% worst | at most 3%, and off the alignments | 1.21% worst, 1.59% at four moves off them | at most 3%, and off the alignments | 2.64% worst, 2.85% at four moves off them | 2.64% worst, 2.85% at four moves off them | sign-off, alignment runs |
 | Scan chains | at most 600 flops | 16 chains, at most 270 | same chains | at most 600 | 16 chains, 4,133 flops | at most 600 | 16 chains, 4,236 flops, at most 270 | at most 600 | 16 chains, 4,252 flops, at most 272 | same chains | scan shift simulation |
 | Spare cells | at least 2% of cell area, 30 um cover | 2.32%, 26.5 um | 13 spares used | the same, on the routed layout | 2.20%, 26.2 um | the same, on the routed layout | 2.32%, 27.5 um | the same, on the routed layout | 2.29%, 28.6 um | 35 spares used, 58 clusters untouched | final check |
 | Setup kept at the endpoints of a metal change | at least 300 ps | 509 ps (read data) | 394 ps after the change | (A1 function in the base) | not checked | (A1 function in the base) | not checked | (A1 function in the base) | not checked | 341 ps after the change (D1's D inputs) | final check, ECO report |
@@ -70,7 +75,8 @@ The IR and power figures are estimates, since the SRAM macros have only a typica
 specification's figure plus that view's. The IR figures also assume that the chip's bumps land on 30 um pads over
 the block, at one of four alignments that the integration notes give (Power). A0's four alignments were run in
 r14, B0's in r26 (`make b0-ir-alignments`) and C0's, with four moves off them, on the r28 layout
-(`make c0-ir-alignments`), and D0's likewise on the r33 layout (`make d0-ir-alignments`). B0's and C0's power on
+(`make c0-ir-alignments`), D0's likewise on the r33 layout (`make d0-ir-alignments`), and D1's on the r35 layout (`make d1-ir-alignments`,
+run r36). B0's and C0's power on
 the workload is below A0's because they stop each SRAM's clock in idle cycles (r18, r21), so it depends more on how
 deep the lookups reach. D0's power is averaged over its workload's lookup traffic, in which every lookup reads
 the deep levels, and not over the whole run, most of which programs the tables (96.6 mW in r30). Sign-off's own
@@ -80,9 +86,12 @@ the DP column.
 ## Status
 
 Closed for A0, A1, B0, C0, D0 and D1. D1 gives SIGNOFF PASS with an empty pending list (run r35, recorded in
-runs/signoff.csv), and `signoff run --release` passed for signoff/urpf_d1.toml on that layout (31 passed, record
+runs/signoff.csv), and again in run r36 with its two faults on the reset's clear of the new bits (31 passed, faults
+4 of 4, record matched); `signoff run --release` passed for signoff/urpf_d1.toml on that layout (31 passed, record
 matched). Its own checks pass on that layout: the equivalence of the routed netlist with the patched RTL from the
-resets and its self-test (a set-1 flag without the mode term is found different), the layout XOR against D0
+resets and its self-test (a set-1 flag without the mode term is found different, with the AXI write channel held
+on a write of `CTRL`, in 61 to 68 s on four threads in r36), the drop at the other three alignments and four
+moves off them (r36), the layout XOR against D0
 (differences on V1 to V6 and M2 to M7 only) and its moved-cell case, the clock-tree check, the final check with
 the spares used and left, scan shift and four-state reset simulation of the final netlist (with a read of `CTRL`
 after the reset, whose self-test fails on a `default_fail` without reset), and D1's views, whose abstract equals
@@ -141,12 +150,15 @@ in detail:
   acts (interface notes, D1 section) before the patch; D0's layout read first for D1 (run r34: slack at every D
   input that D1 feeds, the spares within reach by clock, global route's usage over them); the RTL patch
   (eco/d1.patch); the model's D1 setting and six D1 bench runs, passing on D1 and failing on D0; mutants of the
-  patched RTL; two sign-off faults on D1's RTL, each failing the bench; the metal change as make stages on D0's
+  patched RTL; four sign-off faults on D1's RTL, each failing the bench (the clear of the new bits one edge late
+  and one edge early added in r36); the metal change as make stages on D0's
   routed database with its change report (run r35: 35 spares of 13 clusters, gates per term, slew on every new net,
   setup and hold at each D input before and after); equivalence from reset and its self-test; the layout XOR; the
   D1 sign-off with its frozen table against D0's routed layout; review rows D6 to D9. The r33 record's global
   route overflow was found to be the figure before global route's last iteration, which ends with none (run r34),
-  and the plan's D0 clock segments now give the signed-off tree's (r33) beside the first tree's (r30).
+  and the plan's D0 clock segments now give the signed-off tree's (r33) beside the first tree's (r30). Run r36 found
+  why the equivalence self-test's time varied and gave it a shorter route, made the model take one reset edge for
+  the new bits, and ran D1's drop at the other alignments and moves.
 
 Open and known weaknesses:
 
@@ -155,20 +167,25 @@ Open and known weaknesses:
   mask unchanged, covers M1.
 - D1's equivalence is proved from the two resets. From any power-up state the checker also proves D1 equal, but it
   gives no answer on the self-test's wrong RTL, whose difference shows only after a write and a lookup.
-- D1's drop was run at the origin alignment only (sign-off); its power on the workload is D0's to 0.01 mW, so D0's
-  alignment runs (r33) stand for it.
+- D1's equivalence self-test holds the AXI write channel on a write of `CTRL` with `default_fail` set. With those
+  inputs free the checker needed a 1,678-frame trace, which it finds only where it has a thread to spare for its
+  random walk: 104 to 109 s on four threads, and no answer after 2,348 s on one (run r36). The D1 jobs pin four
+  threads, and a machine that gives the checker fewer CPUs makes the self-test slower (330 s on one CPU, r36).
 - The sign-off bench takes at most twelve runs, so D1's six runs enter it joined to A1's runs in four
-  (`d1_a1_verdict_flag`, `d1_a1_reset_core`, `_ctrl`, `_both`); `make bench-d1` runs each separately. The model
-  accepts either of the two edges at which the control reset can clear the new bits, since `enable` clears with
-  them and only verdicts in flight and `irq` show the difference.
+  (`d1_a1_verdict_flag`, `d1_a1_reset_core`, `_ctrl`, `_both`); `make bench-d1` runs each separately.
+- The model takes the edge at which the control reset takes effect from `irq` where `irq` was high before it, and
+  otherwise from the pin's timing, since in simulation the synchronizer takes exactly two edges after a pin that
+  falls between edges (the interface notes allow two or three). The edge at which the reset clears
+  `CTRL.empty_irq_mask` cannot be seen at the ports, because `irq` stays low through the reset, so a copy that
+  clears the mask late passes the bench; the equivalence check from the resets covers that edge in the layout (r36).
 - The IR pass holds only at the four bump alignments. For A0 a move of a few um off them reads over 3% (r14);
   B0 reads at most 2.13% at the four and at most 2.58% at four moves off them (r26), and C0 at most 1.21% and
   1.59% (r28), but the whole range of phases was not run.
 - B0's and C0's power and drop depend on the workload's use of the SRAMs, since their clocks are gated (r18).
 - The sign-off fault on leaf bank 3's gate is caught only by the bench runs that read leaves 3072 to 4095
   (corners, axi and the reset runs), not by the workload.
-- D0's drop leaves 0.15 points at a move of 9 um in x off the alignments (2.85%, leaf bank 4), and its power is
-  taken over the lookup traffic of one workload whose lookups all reach the deep levels.
+- D0's and D1's drop leave 0.15 points at a move of 9 um in x off the alignments (2.85%, leaf bank 4, r33 and
+  r36), and their power is taken over the lookup traffic of one workload whose lookups all reach the deep levels.
 - The first clock edge after `scan_en` falls acts on the shifted state and can write an SRAM of D0, as a capture
   cycle can, so its tables must be loaded again after a scan test. The bench's shift run checks the tables after
   the shift, which holds in RTL and for the pattern that its shift leaves in the netlist.
@@ -218,7 +235,7 @@ lists with their versions.
 | `make d0-layer-rc`, `make d0-congestion-picture`, `make d0-clock-tree-cts` | D0's fitted layer values (writes flow/layer_rc_d0.tcl), its congestion picture, and its tree read at the tree stage |
 | `make d1-rtl`, `make d1` ... `make d1-signoff` | The D1 RTL copy (D0's with eco/d1.patch), its synthesis, the metal change on D0's routed database with its change report, its GDS, and its sign-off run |
 | `make d1-readiness`, `make d0-clock-segments`, `make d0-overflow-trial` | D0's layout read for D1 (slack at the D inputs that D1 feeds, spares within reach, usage over them), the signed-off tree's segments, and D0's global route run again to show its overflow before and after the last iteration |
-| `make bench-d1`, `make bench-d1-on-d0`, `make d1-equiv`, `make d1-xor`, `make d1-views` | The D1 bench runs on D1 and seen to fail on D0, the equivalence of D1's layout with the patched RTL, the layout XOR against D0, and D1's views |
+| `make bench-d1`, `make bench-d1-on-d0`, `make d1-equiv`, `make d1-xor`, `make d1-ir-alignments`, `make d1-views` | The D1 bench runs on D1 and seen to fail on D0, the equivalence of D1's layout with the patched RTL, the layout XOR against D0, the drop at D0's other alignments and moves on D1's layout, and D1's views |
 | `make picture`, `make b0-picture`, `make c0-picture`, `make d0-picture` | The layout pictures in doc/images |
 | `make setup-report`, `make b0-setup-report`, `make c0-setup-report`, `make d0-setup-report`, `make hold-report`, `make b0-hold-report`, `make c0-hold-report`, `make d0-hold-report` | The worst setup endpoints by class (projected from A0's layout to B0's clocks, or on B0's or C0's layout), and the worst hold endpoints by class and port group |
 | `make floorplan-check`, `make clock-tree-check`, `make final-check`, `make reset-sim`, `make scan-shift` | The project's own checks of what sign-off does not measure, each with a bad case that must fail |
