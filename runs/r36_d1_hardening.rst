@@ -32,6 +32,7 @@ inputs free, VCD of the difference as a hint        4           109     1       
 inputs free, ``max_reported_differences: 1``        4           106     1              1,678
 inputs free                                         1           2,348   2 (no answer)  (share used up)
 inputs free, budget 600 s                           1           516     2 (no answer)  (share used up)
+inputs free, one CPU                                4 (1 used)  2,489   2 (no answer)  (share used up)
 inputs free, ``budget_steps`` 10^9                  4           41      2 (no answer)  (walk left out)
 inputs free, ``budget_steps`` 10^8                  4           14      2 (no answer)  (walk left out)
 AXI write channel held, run 1                       4           61      1              344

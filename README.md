@@ -169,8 +169,9 @@ Open and known weaknesses:
   gives no answer on the self-test's wrong RTL, whose difference shows only after a write and a lookup.
 - D1's equivalence self-test holds the AXI write channel on a write of `CTRL` with `default_fail` set. With those
   inputs free the checker needed a 1,678-frame trace, which it finds only where it has a thread to spare for its
-  random walk: 104 to 109 s on four threads, and no answer after 2,348 s on one (run r36). The D1 jobs pin four
-  threads, and a machine that gives the checker fewer CPUs makes the self-test slower (330 s on one CPU, r36).
+  random walk: 104 to 109 s on four threads, and no answer after 2,348 s on one thread or 2,489 s on one CPU
+  (run r36). The held job takes 61 to 68 s on four threads and 330 s on one CPU, so a machine that gives the
+  checker fewer CPUs still makes the self-test slower.
 - The sign-off bench takes at most twelve runs, so D1's six runs enter it joined to A1's runs in four
   (`d1_a1_verdict_flag`, `d1_a1_reset_core`, `_ctrl`, `_both`); `make bench-d1` runs each separately.
 - The model takes the edge at which the control reset takes effect from `irq` where `irq` was high before it, and
