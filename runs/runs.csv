@@ -34,3 +34,4 @@ r33,3eaea0c (flow of 873ab47; clock buffers every 100 um),D0 whole sign-off run:
 r34,3eaea0c (the r33 layout; nothing built),D1 readiness read on the r33 layout: D-input slack; spares within reach; usage; overflow trials; clock segments,90.0,0.0,118.6,0.0,13.5,0,not run,3560,52.2,5.6,r34_d1_readiness.rst
 r35,2570923 (D1 patch; flow of commit 88d67f8),D1 metal change on the r33 layout and D1 whole sign-off: SIGNOFF PASS,90.0,0.0,111.6 (flow extraction),0.0,13.7,0 (incremental route of the change),0,3560,52.2,5.6,r35_d1_change.rst
 r36,2570923 (D1 patch; the r35 layout; bench of commit 587d633),D1 hardening: equivalence self-test times and its held write channel; model reset edge and two faults; D1 sign-off again: SIGNOFF PASS; drop at the other alignments and moves,90.0,0.0,111.6 (flow extraction),0.0,13.7,0 (the r35 layout),0,3560,52.2,5.6,r36_d1_hardening.rst
+r37,a65cc44 (all six layouts from an empty build folder),whole sign-off of release 1.4.1: SIGNOFF PASS for A0 A1 B0 C0 D0 D1; 0 steps failed; final DEFs byte-identical to release 1.4,90.0 (D1),0.0,111.6 (D1 flow extraction),0.0,13.7 (D1),0 (D1),0,3560 (D1),52.2 (D1),5.6 (D1),r37_release_1_4_1.rst

@@ -19,9 +19,9 @@ only in a few wires from V1 up.
 
 ## Release 1.4.1
 
-Release 1.4.1 holds the six layouts of release 1.4 unchanged, their final DEFs byte for byte, and hardens D1's
-checks (run r36): the equivalence self-test takes a shorter route to its difference and ends in about a minute on
-four threads, the bench's model takes the one edge at which the control reset clears D1's two bits, with a late
+Release 1.4.1 holds the six layouts of release 1.4 unchanged, their final DEFs byte for byte in a whole rebuild
+(run r37), and hardens D1's checks (run r36): the equivalence self-test takes a shorter route to its difference
+and ends in about a minute on four threads, the bench's model takes the one edge at which the control reset clears D1's two bits, with a late
 and an early copy of that clear as sign-off faults, and D1's drop was run at D0's other alignments and moves.
 
 Release 1.4 added D1 to the layouts of release 1.3. A0 is the base layout at 1.0 GHz. A1 is a metal-only stepping
@@ -43,7 +43,7 @@ All six give SIGNOFF PASS with an empty pending list.
 
 Figures come from the sign-off runs recorded in runs/signoff.csv (A0: run r16 on the flow of commit ed2c874; A1:
 run r17, made from that layout; B0: run r26 on commit a5da77b; C0: run r28 on the flow of commit 93cd6c2; D0: run r33
-on the flow of commit 873ab47; D1: run r35, made from D0's r33 layout by the change of commit 88d67f8) and from the
+on the flow of commit 873ab47; D1: run r35, made from D0's r33 layout by the change of commit 88d67f8, with its drop off the origin from run r36) and from the
 project's own checks on the same layouts, unless the row says otherwise. B0's targets are those of the
 specification's 1.2 GHz grade; C0's and D0's are A0's but for the outline, and D1's are D0's.
 
@@ -105,12 +105,13 @@ them, and D0's views. `signoff run --release` passed for signoff/urpf_d0.toml on
 runs/signoff.csv), and its own checks pass on that layout: the floorplan check with C0's outline, aspect and
 utilization (and its wrong-outline case failing), the clock-tree check with the rule, the final check with
 spares and utilization, scan shift and four-state reset simulation of the final netlist, the drop at the other
-three alignments and at four moves off them, and C0's views. `signoff run --release` passed for signoff/urpf_c0.toml on that layout (31 passed, record matched). `make
-signoff` from an empty build folder on commit 88d67f8 (later commits change only documents and records) built
-A0, A1, B0, C0, D0 and D1 once each, gave SIGNOFF PASS for all six with their recorded figures matched, and passed
-every own check, each bad case failing ("signoff: 0 steps failed", 158 minutes); the six final DEFs are byte for
-byte those built before it (the previous whole run's A0, A1, B0, C0 and D0, and D1's r35). Closed
-in detail:
+three alignments and at four moves off them, and C0's views. `signoff run --release` passed for
+signoff/urpf_c0.toml on that layout (31 passed, record matched).
+
+`make signoff` from an empty build folder on commit a65cc44 (run r37; later commits change only documents and
+records) built A0, A1, B0, C0, D0 and D1 once each, gave SIGNOFF PASS for all six with their recorded figures
+matched, and passed every own check, each bad case failing ("signoff: 0 steps failed", 161 minutes, with D1's
+equivalence self-test in 49 s); the six final DEFs are byte for byte those of release 1.4. Closed in detail:
 
 - A0: specification, RTL (frozen at commit a85dd22), reference model and bench; the clock stage with its
   routing rule and layers (r13); the hold endpoints by class and the port groups' margins (r16); the worst setup
@@ -220,7 +221,7 @@ lists with their versions.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, the project's test command: function in sign-off (lock, design, bench, coverage, mutants), the A1 patch and bench, B0's RTL with the A1 bench at 0.833 ns, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the reset simulation, then C0's bench at 1.0 ns and C0 through placement with its floorplan check and early sign-off, then D0's bench and mutants and D0 through placement with its floorplan check and early sign-off, then D1's bench and mutants, in about thirteen minutes |
+| `make ci` | The landing checks, the project's test command: function in sign-off (lock, design, bench, coverage, mutants), the A1 patch and bench, B0's RTL with the A1 bench at 0.833 ns, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the reset simulation, then C0's bench at 1.0 ns and C0 through placement with its floorplan check and early sign-off, then D0's bench and mutants and D0 through placement with its floorplan check and early sign-off, then D1's bench and mutants, in 862 s from a clean clone in run r37 |
 | `make bench` | Every bench run in Verilator, in the four-state simulator, and from a random start state |
 | `make equiv-synth`, `make equiv-placed` | Equivalence of a netlist with the RTL |
 | `make synth` ... `make gds` | The flow by stage, under `build/flow`, each stage restarting from the one that changed |
