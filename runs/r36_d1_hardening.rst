@@ -12,10 +12,10 @@ Self-test time
 The self-test proves D1's routed netlist against a copy of the patched RTL whose set-1 flag leaves out the mode
 term (design review D6), from the two resets. The difference shows only where a lookup of set 1 in mode off meets
 ``CTRL.default_fail`` set, so the trace must hold a write of ``CTRL`` (word 1 of a 12-bit address), no reset for
-the 25 cycles of the pipeline, and a leaf value of 1. The checker's verbose log (``EQCHECK_VERBOSE=1``) shows the
-order of its work: the ladder of synthesis stages (5 s), a first unguided random walk (7,672 frames, no
-difference), an attempt at a relation between the registers, and then walks guided by that attempt. The guided
-walk found the difference at frame 1,678, the same frame in every run.
+the 25 cycles of the pipeline, and a leaf value of 1. The checker's verbose log (tools/README.rst names the
+setting) shows the order of its work: the ladder of synthesis stages (5 s), a first unguided random walk (7,672
+frames, no difference), an attempt at a relation between the registers, and then walks guided by that attempt. The
+guided walk found the difference at frame 1,678, the same frame in every run.
 
 With four threads the walk runs beside the relation search and ends the run. The checker takes no more threads
 than the CPUs that it may use, and with one the walk waits until the relation search has spent its share of the
@@ -29,12 +29,12 @@ inputs free, clean run 2                            4           108     1       
 inputs free, clean run 3                            4           104     1              1,678
 inputs free, no stage hints                         4           104     1              1,678
 inputs free, VCD of the difference as a hint        4           109     1              1,678
-inputs free, ``max_reported_differences: 1``        4           106     1              1,678
+inputs free, at most one difference reported        4           106     1              1,678
 inputs free                                         1           2,348   2 (no answer)  (share used up)
 inputs free, budget 600 s                           1           516     2 (no answer)  (share used up)
 inputs free, one CPU                                4 (1 used)  2,489   2 (no answer)  (share used up)
-inputs free, ``budget_steps`` 10^9                  4           41      2 (no answer)  (walk left out)
-inputs free, ``budget_steps`` 10^8                  4           14      2 (no answer)  (walk left out)
+inputs free, a step budget of 10^9                  4           41      2 (no answer)  (walk left out)
+inputs free, a step budget of 10^8                  4           14      2 (no answer)  (walk left out)
 AXI write channel held, run 1                       4           61      1              344
 AXI write channel held, run 2                       4           62      1              344
 AXI write channel held, run 3                       4           62      1              344
@@ -54,9 +54,9 @@ The self-test now holds ``s_axi_awvalid``, ``s_axi_wvalid``, ``s_axi_bready``, `
 ``CTRL`` with ``default_fail`` set. Its other bits, the lookups, the resets and the macro outputs stay free. A
 trace under held inputs is a trace of the free job, and the job is otherwise the make stage's, with the same
 register map, resets, boxes and libraries, so it still shows that none of these hides the D6 fault. The slowest
-time seen is 330 s against a 3,600 s budget, and a run with no answer still fails. ``budget_steps`` would have
-made the search repeat step for step, but under it the checker leaves out the walk and the ladder. The true
-layout is proved equal in 7 s (``make d1-equiv``, this run).
+time seen is 330 s against a 3,600 s budget, and a run with no answer still fails. A step budget in place of the
+wall-clock one would have made the search repeat step for step, but under it the checker leaves out the walk and
+the ladder. The true layout is proved equal in 7 s (``make d1-equiv``, this run).
 
 Reset edge of D1's bits
 -----------------------
