@@ -180,6 +180,9 @@ Open and known weaknesses:
   falls between edges (the interface notes allow two or three). The edge at which the reset clears
   `CTRL.empty_irq_mask` cannot be seen at the ports, because `irq` stays low through the reset, so a copy that
   clears the mask late passes the bench; the equivalence check from the resets covers that edge in the layout (r36).
+- No bench run changes a reset pin in the time step of a clock edge. If one did, the model's edges for that reset
+  could be one control edge late for every check, not only for D1's bits; this is left as it is so that the runs
+  without D1's setting stay unchanged, and the D1 reset runs fail if a control pin ever falls on an edge.
 - The IR pass holds only at the four bump alignments. For A0 a move of a few um off them reads over 3% (r14);
   B0 reads at most 2.13% at the four and at most 2.58% at four moves off them (r26), and C0 at most 1.21% and
   1.59% (r28), but the whole range of phases was not run.
