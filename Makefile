@@ -13,6 +13,7 @@ include flow/c0.mk
 include flow/d0.mk
 include eco/d1.mk
 include flow/setup_report.mk
+include flow/spread.mk
 include tools/equiv_b0.mk
 include tools/equiv_d0.mk
 
@@ -160,8 +161,8 @@ final-check-selftest:
 
 # SIGN-OFF
 # The whole flow from a clean build folder to GDS, the sign-off command, and the project's own checks of
-# what it does not measure, for A0, for A1 made on that layout, for B0, C0 and D0, and for D1 made on D0's layout.
-# Every step runs; the target fails if any failed.
+# what it does not measure, for A0, for A1 made on that layout, for B0, C0 and D0, and for D1 made on D0's layout,
+# then the SRAM spread estimate over all six. Every step runs; the target fails if any failed.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 SIGNOFF_OWN = reset-sim-rtl reset-sim-final reset-selftest scan-shift-final scan-selftest equiv-selftest \
 	floorplan-check clock-tree-final final-check final-check-selftest views views-selftest hold-report
@@ -182,7 +183,7 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	@failed=0; \
 	for step in signoff-run $(SIGNOFF_OWN) a1-signoff-run $(A1_OWN) b0-signoff-run $(B0_OWN) c0-signoff-run $(C0_OWN) \
-	  d0-signoff-run $(D0_OWN) d1-signoff-run $(D1_OWN); do \
+	  d0-signoff-run $(D0_OWN) d1-signoff-run $(D1_OWN) sram-spread sram-spread-selftest; do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \
 	done; \
