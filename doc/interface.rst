@@ -36,9 +36,10 @@ Clocks and resets
      - Asynchronous, active low, resets the ``clk_ctrl`` domain only
 
 Each reset pin is sampled by a two-flop synchronizer on its own clock. Assertion and release both take effect at
-a clock edge, two or three edges of that clock after the pin changes. Every register of the domain and every ready,
-valid and interrupt output of the domain follow the synchronized reset on the same edge, so no port accepts or offers
-a transfer while the logic behind it is in reset.
+a clock edge, two or three edges of that clock after the pin changes. The ready, valid and interrupt outputs of the
+domain, and the enable bit and command request that the control side gives the core, fall at the edge at which the
+reset takes effect, so no port accepts or offers a transfer while the logic behind it is in reset. The registers of
+the domain that have a reset value clear at the next edge of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +58,8 @@ a transfer while the logic behind it is in reset.
 
 The minimum lengths make sure that the control side sees every core reset at one of its own edges, so that it can
 drop the command request before the core leaves reset. The SRAM contents, and the staging registers of the update
-commands, are kept through both resets.
+commands, are kept through both resets. The kind in ``CMD`` is cleared by ``rst_ctrl_n`` and kept through
+``rst_core_n`` alone.
 
 Lookup request (west edge)
 --------------------------
@@ -163,9 +165,11 @@ The slave has a 12-bit byte address and 32-bit data and handles one write and on
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, ``s_axi_awready`` and ``s_axi_wready`` are raised together
 for one cycle, so the write is accepted at the next ``clk_ctrl`` edge. The register changes, and ``s_axi_bvalid``
 rises, one cycle after that edge, and the response stays until ``s_axi_bready``. A read works the same way with
-``s_axi_arready``, and its data follows with ``s_axi_rvalid`` until ``s_axi_rready``. No new address is accepted on a channel while its response
-waits. Address bits 1:0 are ignored. ``s_axi_wstrb`` selects the bytes that a write changes, also for
-write-one-to-clear bits. ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` are 0 while their valid is low.
+``s_axi_arready``, and its data follows with ``s_axi_rvalid`` until ``s_axi_rready``. No new address is accepted on
+a channel while its response waits. When a response is taken at an edge at which the next request's valids are high,
+the ready is raised for the cycle after that edge. Address bits 1:0 are ignored. ``s_axi_wstrb`` selects the bytes
+that a write changes, also for write-one-to-clear bits. ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` are 0
+while their valid is low.
 
 .. list-table::
    :header-rows: 1
@@ -217,11 +221,13 @@ The response is OKAY (0) unless one of these holds, in which case it is SLVERR (
 
 * A read or write of a core-domain register (``CMD`` and the counters) while ``STATUS.core_reset`` is set.
 * A write to ``CMD`` or to any staging register while ``STATUS.busy`` is set.
-* A write to ``CMD`` with kind 3.
+* A write to ``CMD`` with kind 3 in byte 0 and ``s_axi_wstrb[0]`` set.
 
-A read answered with SLVERR returns 0. ``STATUS.core_reset`` is the core's synchronized reset sampled at each ``clk_ctrl`` edge, so it follows the core reset
-one control cycle late, and the rules above use it. Reads of unmapped addresses return 0 and writes to them or to read-only
-registers are ignored, both with OKAY. A write to ``CMD`` starts a command only when ``s_axi_wstrb[0]`` is set.
+A read answered with SLVERR returns 0. ``STATUS.core_reset`` is the core's synchronized reset sampled at each
+``clk_ctrl`` edge, so it follows the core reset one control cycle late. The rules above take ``STATUS.busy`` and
+``STATUS.core_reset`` as a read accepted at the same edge returns them. Reads of unmapped addresses return 0 and
+writes to them or to read-only registers are ignored, both with OKAY. A write to ``CMD`` starts a command only
+when ``s_axi_wstrb[0]`` is set.
 
 Register map
 ------------
@@ -378,7 +384,11 @@ Update commands
 
 Software fills the staging registers and writes ``CMD``. The block then holds ``STATUS.busy`` until the command
 has finished, sets ``IRQ_STATUS.update_done`` or ``IRQ_STATUS.update_error``, and clears ``busy`` in the same
-``clk_ctrl`` cycle. Each SRAM write takes one lookup slot (``lkup_ready`` low for one cycle).
+``clk_ctrl`` cycle. Each SRAM write takes one lookup slot (``lkup_ready`` low for one cycle). ``busy`` falls at most
+548 ``clk_core`` cycles after the ``CMD`` write is accepted for a node command, 10 for a DP word and 30 for a set.
+When a control reset has cut a command with an SRAM write in flight, the next command first waits for that write,
+so these figures then count from 22 ``clk_core`` cycles after the edge at which the reset took effect, if that is
+later than the ``CMD`` write.
 
 .. list-table::
    :header-rows: 1
@@ -401,9 +411,9 @@ in D0).
 
 A node command ends in ``update_error`` with no SRAM written when ``level`` is 0 or over 9, or when a leaf block is
 written and ``leaf_base`` is not a multiple of 4 or ``leaf_base`` + *r* is over the leaf count (4,096, or 8,192 in
-D0). A command is also ended with
-``update_error`` when the core enters reset while it is busy; the writes already made stay. When the command ends
-and the core reset is seen in the same ``clk_ctrl`` cycle, ``update_error`` is set and ``update_done`` is not.
+D0). A command is also ended with ``update_error`` when the core enters reset while it is busy (see Ordering for
+the writes that stay). When the command ends and the core reset is seen in the same ``clk_ctrl`` cycle,
+``update_error`` is set and ``update_done`` is not.
 
 Software makes a change safe for lookups in flight by writing the new leaves to a free block before it rewrites
 the node that points to them, and by rewriting a node before the parent that points to it.
@@ -425,7 +435,8 @@ Ordering
      - SLVERR, no change. The command runs on the values it started with.
    * - A read of a counter and an increment in the same cycle
      - The order is free. A read returns the count at the ``clk_ctrl`` edge that loads the read data, which lags the
-       verdict port by at most four ``clk_core`` cycles.
+       verdict port by at most four ``clk_core`` cycles, and the update-writes count lags the write's slot
+       (``lkup_ready`` low) by at most four ``clk_core`` cycles.
    * - Low-word reads of two counters before the high-word read
      - The high word belongs to the later low-word read.
    * - A write-one-to-clear and a new event on the same bit in one cycle
@@ -438,14 +449,18 @@ Ordering
      - Every lookup whose verdict has not left by the edge at which the core reset takes effect is lost, and
        ``lkup_ready`` is low from that edge.
    * - ``rst_core_n`` during a command
-     - The command stops; the writes already made stay. The control side drops the request, sets
-       ``update_error`` and clears ``busy``. No command restarts by itself.
+     - The command stops. A write stays if ``lkup_ready`` fell for its slot at least 1 (DP word), 2\ *L* (node at
+       level *L*), 20 (leaf word) or 22 (set) ``clk_core`` cycles before the edge at which the core reset takes
+       effect, and a later one is lost. The control side drops the request, sets ``update_error`` and clears
+       ``busy``. No command restarts by itself.
    * - ``rst_ctrl_n`` during a command
      - The request falls with the reset. The core finishes the SRAM write in flight, if any, makes no further write,
        and no interrupt status is set.
    * - ``rst_ctrl_n`` during an AXI transfer
      - The transfer gets no response. The ready and valid outputs are low from the edge at which the reset takes
-       effect.
+       effect. A write accepted at the ``clk_ctrl`` edge before that edge changes its register although its response
+       is cut. One accepted at that edge changes nothing, except that a write to ``IRQ_STATUS`` still clears
+       ``empty_set``.
    * - Both resets together
      - Each acts as alone. Lookups resume when the core leaves reset, answered as in mode off until ``CTRL.enable``
        is written.
@@ -488,9 +503,9 @@ reads back, but it does not raise ``irq``. The other interrupt sources keep thei
 at the second ``clk_ctrl`` edge after the accepting edge, so clearing the mask while the flag is set raises
 ``irq`` there.
 
-Both bits follow the rules of ``enable``. They are ``clk_ctrl`` registers, cleared by the control reset at the first
-``clk_ctrl`` edge after the one at which it takes effect, as every control register is, and kept through
-``rst_core_n`` alone. A write with
+Both bits follow the rules of ``enable`` for strobes and same-edge reads. They are ``clk_ctrl`` registers, cleared
+at the first ``clk_ctrl`` edge after the one at which the control reset takes effect and kept through ``rst_core_n``
+alone. A lookup accepted after the edge at which that reset takes effect already sees ``enable`` clear. A write with
 ``wstrb[0]`` clear changes none of bits 2:0, and a read accepted at the same edge as a write of ``CTRL`` returns
 the value before the write. In A0, A1, B0, C0 and D0, bits 2:1 of ``CTRL`` read 0 and ignore writes, and
 ``STATUS.default_check`` reads 0.

@@ -219,11 +219,13 @@ Resets
 
 Each reset acts on its own domain only. Each reset pin goes through a two-flop synchronizer on its own clock, built
 from flip-flops without scan or reset, and the logic behind it resets synchronously. The synchronizer asserts and
-releases on a clock edge, so every register of the domain and every ready, valid and interrupt output change on one
-edge. An asynchronous assertion would instead reach the flops' D inputs at different times and let one register
-leave reset a cycle before another, for example a command request that stays high for a cycle after its staging
-registers cleared. The minimum reset lengths (8 core cycles, 4 control cycles) cover the synchronizer's two or three
-cycles and let the control side see every core reset at one of its edges. The SRAM contents survive both resets.
+releases on a clock edge. The ready, valid and interrupt outputs of the domain, and the enable bit and command
+request that the control side gives the core, fall at the edge at which the reset takes effect, and the registers of
+the domain that have a reset value clear at the next edge. An asynchronous assertion would instead reach the flops'
+D inputs at different times and let one register leave reset a cycle before another, for example a command request
+that stays high for a cycle after its staging registers cleared. The minimum reset lengths (8 core cycles, 4 control
+cycles) cover the synchronizer's two or three cycles and let the control side see every core reset at one of its
+edges. The SRAM contents survive both resets.
 
 Size
 ----
