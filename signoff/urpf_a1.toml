@@ -21,11 +21,16 @@ gds = "$a1/flow/results/asap7/urpf/base/6_final.gds"
 start = "$a0/results/asap7/urpf/base/6_final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1"]
-# The check counts each V1 cut with the M1 pad under it as M1. Every net that the change rewired or rerouted
-# gets new V1 cuts on the M1 pins of its cells, so those nets are taken out here. The layout XOR shows the M1
-# mask unchanged, and base_layers keeps every cell as it was.
-except = ["a1_*", "spare_*_low", "spare_*_scan_q", "net4117", "_03741_", "_04015_", "_04031_", "_04039_", "_04043_",
-  "_04054_", "_04055_", "_04060_", "_04131_", "_08424_", "_09208_", "_18408_", "_18469_"]
+# The check counts each V1 cut with the M1 pad under it as M1, so every net that the change rewired or rerouted
+# gets new V1 cuts on the M1 pins of its cells. Those nets are taken out here, by name:
+# - the change's own nets, a1_*;
+# - the old D nets and the register outputs that gained loads, and the scan-enable net that the router moved onto
+#   spare_16_flop's SE pin (net4117 and the _0NNNN_ nets);
+# - the tie nets of the five clusters used (2, 6, 7, 16 and 17), which lost pins, and the flag flop's chain net.
+# The layout XOR shows the M1 mask unchanged, and base_layers keeps every cell as it was.
+except = ["a1_*", "net4117", "_03741_", "_04015_", "_04031_", "_04039_", "_04043_",
+  "_04054_", "_04055_", "_04060_", "_04131_", "_08424_", "_09208_", "_18408_", "_18469_",
+  "spare_2_low", "spare_6_low", "spare_7_low", "spare_16_low", "spare_17_low", "spare_16_flop_scan_q"]
 reason = "the rewired and rerouted nets' V1 cuts land on M1 pins; the layout XOR finds the M1 mask unchanged"
 
 # GOALS
