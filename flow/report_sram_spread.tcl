@@ -85,21 +85,25 @@ if {[llength $macros] == 0} {
 set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
 
 # WORST PATHS
-# Over every endpoint, from the macros' clock pins and into the macros' inputs.
+# Over every endpoint, from the macros' clock pins and into the macros' inputs. A mode whose case analysis
+# leaves the macros' paths untimed (D0 in shift) reports them as none; the design as a whole must have a path.
 proc worst {args} {
   set paths [find_timing_paths -path_delay $::path_delay -group_path_count 1 -sort_by_slack {*}$args]
   if {[llength $paths] == 0} {
-    fail "no $::check path for [expr {[llength $args] ? $args : {the design}}]"
+    if {[llength $args] == 0} {
+      fail "no $::check path in the design"
+    }
+    return {none - -}
   }
   set path [lindex $paths 0]
-  list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+  list [format %.1f [get_property $path slack]] [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]]
 }
 
 proc report {view} {
   foreach {label selection} [list all {} "SRAM output" [list -from $::macros] "SRAM input" [list -to $::macro_inputs]] {
     lassign [worst {*}$selection] slack start end
-    puts [format "%s\t%s\t%s\t%s\t%.1f\t%s\t%s" $::corner $::check $view $label $slack $start $end]
+    puts [format "%s\t%s\t%s\t%s\t%s\t%s\t%s" $::corner $::check $view $label $slack $start $end]
   }
 }
 

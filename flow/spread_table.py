@@ -26,14 +26,21 @@ def read_report(path):
             fields = line.split("\t")
             if len(fields) != 7 or fields[2] not in ("typical", "scaled") or fields[3] not in LABELS:
                 fail(f"unparsed line in {path}: {line}")
-            try:
-                slack = float(fields[4])
-            except ValueError:
-                fail(f"unparsed slack in {path}: {line}")
+            if fields[4] == "none" and fields[3] != "all":
+                slack = None
+            else:
+                try:
+                    slack = float(fields[4])
+                except ValueError:
+                    fail(f"unparsed slack in {path}: {line}")
             rows[(fields[2], fields[3])] = (slack, fields[5], fields[6])
     if not done or len(rows) != 6:
         fail(f"{path} is incomplete ({len(rows)} of 6 rows)")
     return rows
+
+
+def figure(slack):
+    return "none" if slack is None else f"{slack:.1f}"
 
 
 def signoff_worst(signoff_dir, mode, corner):
@@ -63,8 +70,8 @@ def main():
                 typical = rows[("typical", "all")][0]
                 if abs(typical - signoff) > tolerance:
                     mismatches.append(f"{layout} {mode} {corner}: {typical:.1f} ps against sign-off's {signoff:.1f}")
-                output = f"{rows[('typical', 'SRAM output')][0]:.1f}/{rows[('scaled', 'SRAM output')][0]:.1f}"
-                inputs = f"{rows[('typical', 'SRAM input')][0]:.1f}/{rows[('scaled', 'SRAM input')][0]:.1f}"
+                output = f"{figure(rows[('typical', 'SRAM output')][0])}/{figure(rows[('scaled', 'SRAM output')][0])}"
+                inputs = f"{figure(rows[('typical', 'SRAM input')][0])}/{figure(rows[('scaled', 'SRAM input')][0])}"
                 print(f"{layout:<7} {mode:<6} {corner:<7} {CHECKS[corner]:<6} {typical:>13.1f}  {signoff:>8.1f}  "
                       f"{rows[('scaled', 'all')][0]:>12.1f}  {output:>26}  {inputs:>25}")
                 scaled = rows[("scaled", "all")]
