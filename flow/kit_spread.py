@@ -8,7 +8,7 @@ LIB_DIR = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lib/NLDM")
 FLAVOURS = ("RVT", "LVT", "SLVT", "SRAM")
 TOKEN = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{|\}|(\w+)\s*\(\s*"([^"]*(?:"\s*,\s*"[^"]*)*)"\s*\)\s*;'
                    r'|(\w+)\s*:\s*"?([^;"\n{}]*)"?\s*;?')
-TABLES = ("cell_rise", "cell_fall")
+TABLES = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")
 
 
 def fail(reason):
@@ -67,21 +67,24 @@ def read_corner(job):
     return job, arcs
 
 
-# Ratio of each flop's clock-to-output entry to its typical value, where both tables share their indexes.
+# Ratio of each flop's clock-to-output entry to its typical value, and the change of each hold entry in ps,
+# where both tables share their indexes.
 def ratios(typical, other):
-    found = {"clock to output": []}
+    found = {"clock to output": [], "hold change ps": []}
     for key, tables in typical.items():
-        if key not in other or key[3] not in ("rising_edge", "falling_edge"):
+        if key not in other or key[3] not in ("rising_edge", "falling_edge", "hold_rising"):
             continue
-        kind = "clock to output"
+        kind = "hold change ps" if key[3] == "hold_rising" else "clock to output"
         for name in TABLES:
             first, second = tables.get(name), other[key].get(name)
             if not first or not second:
                 continue
             if first.get("index_1") != second.get("index_1") or first.get("index_2") != second.get("index_2"):
                 continue
-            pairs = [(a, b) for a, b in zip(first.get("values", []), second.get("values", [])) if a > 1e-3]
-            if pairs:
+            pairs = list(zip(first.get("values", []), second.get("values", [])))
+            if kind == "hold change ps" and pairs:
+                found[kind].append([b - a for a, b in pairs])
+            elif kind == "clock to output" and all(a > 1e-3 for a, _ in pairs) and pairs:
                 found[kind].append([b / a for a, b in pairs])
     return found
 
@@ -101,6 +104,8 @@ def main():
                 entries = [value for table in tables for value in table]
                 print(f"{flavour:<8} {corner:<7} {len(tables):>5}  {kind:<16} {min(firsts):>8.3f} {max(firsts):>6.3f}"
                       f"  {min(entries):>11.3f} {max(entries):>6.3f}")
+                if kind != "clock to output":
+                    continue
                 if corner == "SS":
                     widest["SS"] = max(widest["SS"], max(entries))
                 else:
