@@ -23,7 +23,8 @@ the M8 and M9 straps, where the chip's grid joins them.
    * - LEF
      - the abstract for the chip's floorplan and router
    * - Liberty, one file for each corner
-     - the timing model at SS, TT and FF, each written in a session of its own
+     - the timing model at SS, TT and FF, each written in a session of its own, with the SRAM macros on their
+       typical view (below)
    * - Verilog netlist
      - gate-level simulation and equivalence at the chip level
    * - SPEF
@@ -31,6 +32,11 @@ the M8 and M9 straps, where the chip's grid joins them.
        extraction rules
    * - SDC, one file for each mode
      - the constraints that the block was closed to
+
+The SRAM macros have a typical view only, which the block's timing takes at every corner with a derate of 1.10
+late and 0.90 early. Every setup and hold figure in these notes, and every arc of the timing models that passes
+through a macro, is therefore an estimate. The margins that the worst SRAM paths keep with the macros scaled to the
+kit's own corner spread are listed with the block's known weaknesses.
 
 Revisions
 ---------
@@ -278,10 +284,10 @@ finds differences on V1 to V6 and M2 to M7 only.
    * - Item
      - D0 (run r33)
      - D1 (run r35)
-   * - Setup at SS, worst of both modes
+   * - Setup at SS, worst of both modes (estimate)
      - +90.0 ps
      - +90.0 ps
-   * - Hold at FF, worst of both modes
+   * - Hold at FF, worst of both modes (estimate)
      - +13.1 ps
      - +13.7 ps
    * - Clock insertion at SS, skew over both clocks

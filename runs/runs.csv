@@ -35,3 +35,4 @@ r34,3eaea0c (the r33 layout; nothing built),D1 readiness read on the r33 layout:
 r35,2570923 (D1 patch; flow of commit 88d67f8),D1 metal change on the r33 layout and D1 whole sign-off: SIGNOFF PASS,90.0,0.0,111.6 (flow extraction),0.0,13.7,0 (incremental route of the change),0,3560,52.2,5.6,r35_d1_change.rst
 r36,2570923 (D1 patch; the r35 layout; bench of commit 587d633),D1 hardening: equivalence self-test times and its held write channel; model reset edge and two faults; D1 sign-off again: SIGNOFF PASS; drop at the other alignments and moves,90.0,0.0,111.6 (flow extraction),0.0,13.7,0 (the r35 layout),0,3560,52.2,5.6,r36_d1_hardening.rst
 r37,a65cc44 (all six layouts from an empty build folder),whole sign-off of release 1.4.1: SIGNOFF PASS for A0 A1 B0 C0 D0 D1; 0 steps failed; final DEFs byte-identical to release 1.4,90.0 (D1),0.0,111.6 (D1 flow extraction),0.0,13.7 (D1),0 (D1),0,3560 (D1),52.2 (D1),5.6 (D1),r37_release_1_4_1.rst
+r38,8cdd996 (all six layouts from an empty build folder on a new machine; A1 frozen exception at 60f72f7; spread estimate at 0c4c7fa),whole sign-off: SIGNOFF PASS for A0 A1 B0 C0 D0 D1 and final DEFs byte-identical to release 1.4; A1 sign-off with its frozen exception by name: SIGNOFF PASS; SRAM spread estimate: worst node read at SS -73.0 ps (C0) to -5.9 ps (D0 and D1) with the macros scaled,90.0 (D1),0.0,111.6 (D1 flow extraction),0.0,13.7 (D1),0 (D1),0,3560 (D1),52.2 (D1),5.6 (D1),r38_sram_spread.rst

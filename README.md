@@ -17,6 +17,16 @@ drawing of the other base layouts is [doc/images/b0_layout.png](doc/images/b0_la
 [doc/images/d0_layout.png](doc/images/d0_layout.png) (D0, run r33, `make d0-picture`), from which D1 differs
 only in a few wires from V1 up.
 
+## Release 1.4.2
+
+Release 1.4.2 keeps the six layouts of release 1.4.1, rebuilt byte for byte from an empty build folder (run r38),
+and changes no RTL, constraint or flow setting. Every setup and hold figure is now marked as an estimate that rests
+on the SRAM macros' typical view, and `make sram-spread` gives each layout's margins with the macros scaled to the
+kit's own corner spread (known weaknesses below). A1's frozen exception names the six spare nets that its change
+used, in place of patterns that took out the tie and chain nets of all 67 clusters, and A1 gives SIGNOFF PASS
+with it (r38). The interface notes and plan now give the edges at which each reset acts, how long a command keeps
+`busy`, which writes a reset keeps, and the remaining AXI4-Lite and SLVERR rules.
+
 ## Release 1.4.1
 
 Release 1.4.1 holds the six layouts of release 1.4 unchanged, their final DEFs byte for byte in a whole rebuild
@@ -51,8 +61,8 @@ specification's 1.2 GHz grade; C0's and D0's are A0's but for the outline, and D
 |---|---|---|---|---|---|---|---| --- | --- | --- |---|
 | Lookup rate | 1,000 M/s | 1,000 M/s | 1,000 M/s | 1,200 M/s | 1,200 M/s | 1,000 M/s | 1,000 M/s | 1,000 M/s | 1,000 M/s | 1,000 M/s | bench, workload run |
 | Latency, request to verdict | at most 38 cycles | 25 cycles | 25 cycles | at most 38 cycles | 25 cycles | at most 38 cycles | 25 cycles | at most 38 cycles | 25 cycles | 25 cycles | bench, every run |
-| Setup at SS, both modes | 0 ps slack | +86.3 ps | +86.3 ps | 0 ps slack at 0.833 ns | +49.3 ps | 0 ps slack | +68.4 ps | 0 ps slack | +90.0 ps | +90.0 ps | sign-off |
-| Hold at FF, SS and TT, both modes | 0 ps slack | +10.9 ps | +10.6 ps | 0 ps slack | +14.8 ps | 0 ps slack | +17.5 ps | 0 ps slack | +13.1 ps | +13.7 ps | sign-off |
+| Setup at SS, both modes (estimate) | 0 ps slack | +86.3 ps | +86.3 ps | 0 ps slack at 0.833 ns | +49.3 ps | 0 ps slack | +68.4 ps | 0 ps slack | +90.0 ps | +90.0 ps | sign-off |
+| Hold at FF, SS and TT, both modes (estimate) | 0 ps slack | +10.9 ps | +10.6 ps | 0 ps slack | +14.8 ps | 0 ps slack | +17.5 ps | 0 ps slack | +13.1 ps | +13.7 ps | sign-off |
 | Hold buffers in the routed layout | | 1,251, 97.1 um2 | unchanged | | 3,162, 244.0 um2 | | 1,481, 116.5 um2 |  | 1,538, 120.0 um2 | unchanged | stage report |
 | Clock insertion at SS with derate | at most 350 ps | 265 ps | 265 ps (tree frozen) | at most 350 ps | 288.5 ps | at most 350 ps | 271.9 ps | at most 350 ps | 310.1 ps | 310.2 ps (tree frozen) | clock-tree check |
 | Clock skew | at most 80 ps | 17.4 ps over both clocks | unchanged | at most 80 ps | 21.7 ps | at most 80 ps | 24.4 ps | at most 80 ps | 29.5 ps | 29.6 ps | clock-tree check, sign-off frozen |
@@ -71,7 +81,9 @@ specification's 1.2 GHz grade; C0's and D0's are A0's but for the outline, and D
 | Power on the workload | (no limit) | 130 mW, 123 mW in the SRAMs | 130 mW | (no limit) | 98.9 mW | (no limit) | 82.3 mW, 76.0 mW in the SRAMs | (no limit) | 126.7 mW on its lookup traffic, 119.4 mW in the SRAMs | 126.7 mW on its lookup traffic | sign-off |
 | Cells | about 48,000 (estimate) | 15,637 synthesized, 19,993 routed | 15,668 synthesized | | 16,920 synthesized, 24,762 routed | | 16,904 synthesized, 21,435 routed |  | 16,916 synthesized, 22,371 routed | 16,846 synthesized, 22,371 routed | sign-off, flow |
 
-The IR and power figures are estimates, since the SRAM macros have only a typical view and their power is the
+The setup and hold figures are estimates, since the SRAM macros have only a typical view, which timing takes at
+every corner with a derate of 1.10 late and 0.90 early; the known weaknesses below give the margins with the macros
+scaled to the kit's own corner spread. The IR and power figures are estimates too, since the macros' power is the
 specification's figure plus that view's. The IR figures also assume that the chip's bumps land on 30 um pads over
 the block, at one of four alignments that the integration notes give (Power). A0's four alignments were run in
 r14, B0's in r26 (`make b0-ir-alignments`) and C0's, with four moves off them, on the r28 layout
@@ -108,10 +120,13 @@ spares and utilization, scan shift and four-state reset simulation of the final 
 three alignments and at four moves off them, and C0's views. `signoff run --release` passed for
 signoff/urpf_c0.toml on that layout (31 passed, record matched).
 
-`make signoff` from an empty build folder on commit a65cc44 (run r37; later commits change only documents and
-records) built A0, A1, B0, C0, D0 and D1 once each, gave SIGNOFF PASS for all six with their recorded figures
-matched, and passed every own check, each bad case failing ("signoff: 0 steps failed", 161 minutes, with D1's
-equivalence self-test in 49 s); the six final DEFs are byte for byte those of release 1.4. Closed in detail:
+`make signoff` from an empty build folder on commit 8cdd996 (run r38, on a new machine) built A0, A1, B0, C0, D0
+and D1 once each, gave SIGNOFF PASS for all six with their recorded figures matched, and passed every own check,
+each bad case failing ("signoff: 0 steps failed", 188 minutes, with D1's equivalence self-test in 55 s); the
+six final DEFs are byte for byte those of release 1.4. Later commits change no RTL, constraint or flow setting. On
+that build A1's sign-off was run again with its frozen exception by name (commit 60f72f7: SIGNOFF PASS, 30
+passed, record matched), and `make sram-spread` with its self-test, which `make signoff` now runs last, passed on
+commit 0c4c7fa. Closed in detail:
 
 - A0: specification, RTL (frozen at commit a85dd22), reference model and bench; the clock stage with its
   routing rule and layers (r13); the hold endpoints by class and the port groups' margins (r16); the worst setup
@@ -163,8 +178,19 @@ equivalence self-test in 49 s); the six final DEFs are byte for byte those of re
 
 Open and known weaknesses:
 
+- The SRAM macros have a typical view only (218 ps from clock to read data, 50 ps setup and hold), which the
+  constraints derate by 1.10 late and 0.90 early at every corner, so setup and hold rest on it. The kit's flops
+  run up to 1.666 times their typical clock to output at SS and down to 0.645 times at FF. With the macros scaled
+  so and the 5% OCV on top (delays and setup checks 1.749 times typical at SS, delays 0.613 times at FF, hold
+  checks at typical), `make sram-spread` (run r38) finds that the worst node read misses setup at SS by 47.2 ps
+  in A0 and A1 (level 7), 38.8 ps in B0 (level 8, at 0.833 ns), 73.0 ps in C0 (level 6) and 5.9 ps in D0 and D1
+  (level 2). These layouts meet setup only while an SRAM read at SS takes at most 334, 343, 308 and 375 ps as
+  timed, 1.53, 1.57, 1.41 and 1.72 times the typical view. Paths into the macros keep +48.8, +22.5, +54.9 and
+  +52.6 ps with the setup checks scaled alike. At FF the paths from the macros keep at least +104.7 ps, and the
+  paths into them keep their signed-off margins. In scan shift every SRAM path keeps over 8.9 ns, and D0 and D1
+  time none. Closure against a real SRAM's slow and fast views stays open.
 - The sign-off frozen check counts a V1 cut with its M1 pad as M1, so the 32 nets that the A1 change rewired,
-  and the 70 that D1's did, are listed under their exceptions with that reason; the layout XOR, which finds the M1
+  and the 70 that D1's did, are listed by name under their exceptions with that reason; the layout XOR, which finds the M1
   mask unchanged, covers M1.
 - D1's equivalence is proved from the two resets. From any power-up state the checker also proves D1 equal, but it
   gives no answer on the self-test's wrong RTL, whose difference shows only after a write and a lookup.
@@ -228,7 +254,7 @@ lists with their versions.
 | `make bench` | Every bench run in Verilator, in the four-state simulator, and from a random start state |
 | `make equiv-synth`, `make equiv-placed` | Equivalence of a netlist with the RTL |
 | `make synth` ... `make gds` | The flow by stage, under `build/flow`, each stage restarting from the one that changed |
-| `make signoff` | A clean rebuild of A0 to GDS, its sign-off run and own checks, then A1 made on it with its sign-off run and own checks, then B0, C0 and D0, each with its sign-off run and own checks, then D1 made on D0 with its sign-off run and own checks |
+| `make signoff` | A clean rebuild of A0 to GDS, its sign-off run and own checks, then A1 made on it with its sign-off run and own checks, then B0, C0 and D0, each with its sign-off run and own checks, then D1 made on D0 with its sign-off run and own checks, then the SRAM spread estimate over all six |
 | `make views` | The hand-off views of A0, A1, B0, C0, D0 and D1 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) under `build/views`, `build/views-a1`, `build/views-b0`, `build/views-c0`, `build/views-d0` and `build/views-d1`, checked, the A1 and B0 abstracts compared with A0's and D1's with D0's |
 | `make a1` ... `make a1-signoff` | The A1 RTL copy, its synthesis, the metal change, its GDS, and its checks |
 | `make bench-a1`, `make bench-a1-on-a0` | The A1 bench runs on A1, and the same runs seen to fail on A0 |
@@ -244,6 +270,7 @@ lists with their versions.
 | `make picture`, `make b0-picture`, `make c0-picture`, `make d0-picture` | The layout pictures in doc/images |
 | `make setup-report`, `make b0-setup-report`, `make c0-setup-report`, `make d0-setup-report`, `make hold-report`, `make b0-hold-report`, `make c0-hold-report`, `make d0-hold-report` | The worst setup endpoints by class (projected from A0's layout to B0's clocks, or on B0's or C0's layout), and the worst hold endpoints by class and port group |
 | `make floorplan-check`, `make clock-tree-check`, `make final-check`, `make reset-sim`, `make scan-shift` | The project's own checks of what sign-off does not measure, each with a bad case that must fail |
+| `make sram-spread`, `make sram-spread-selftest` | Each final layout's worst setup at SS and hold at FF with the SRAM macros scaled to the kit's own corner spread, beside sign-off's figures on their typical view, after the six sign-off runs; the self-test times A0 with B0's constraints and must fail the comparison |
 
 `build/` may be a link to a cache folder; a clean clone makes a plain one. A stage is redone when its sources'
 content changes, not their dates, so a new checkout reuses such a folder.
