@@ -190,8 +190,8 @@ Open and known weaknesses:
   paths into them keep their signed-off margins. In scan shift every SRAM path keeps over 8.9 ns, and D0 and D1
   time none. Closure against a real SRAM's slow and fast views stays open.
 - The sign-off frozen check counts a V1 cut with its M1 pad as M1, so the 32 nets that the A1 change rewired,
-  and the 70 that D1's did, are listed by name under their exceptions with that reason; the layout XOR, which finds the M1
-  mask unchanged, covers M1.
+  and the 70 that D1's did, are listed under their exceptions with that reason, by name but for the changes' own
+  new nets (`a1_*`, `d1_*`); the layout XOR, which finds the M1 mask unchanged, covers M1.
 - D1's equivalence is proved from the two resets. From any power-up state the checker also proves D1 equal, but it
   gives no answer on the self-test's wrong RTL, whose difference shows only after a write and a lookup.
 - D1's equivalence self-test holds the AXI write channel on a write of `CTRL` with `default_fail` set. With those
