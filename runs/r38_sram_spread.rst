@@ -99,6 +99,12 @@ flop's chain net (commit 60f72f7). A1's sign-off run with it on the rebuilt A1 l
 The 32 changes are the nets of run r15: 12 new, four old D nets, nine register outputs that gained loads, the
 five tie nets, the flag flop's chain net and one scan-enable net.
 
+Landing test
+------------
+
+``make ci`` passed from a clean clone of commit bc1dd84 with an empty ``HOME`` (13 passed) in 1,008 s, and from
+one of commit 97ce2dd in 1,227 s beside the whole sign-off.
+
 Not run
 -------
 

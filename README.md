@@ -250,7 +250,7 @@ lists with their versions.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, the project's test command: function in sign-off (lock, design, bench, coverage, mutants), the A1 patch and bench, B0's RTL with the A1 bench at 0.833 ns, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the reset simulation, then C0's bench at 1.0 ns and C0 through placement with its floorplan check and early sign-off, then D0's bench and mutants and D0 through placement with its floorplan check and early sign-off, then D1's bench and mutants, in 862 s from a clean clone in run r37 |
+| `make ci` | The landing checks, the project's test command: function in sign-off (lock, design, bench, coverage, mutants), the A1 patch and bench, B0's RTL with the A1 bench at 0.833 ns, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check and the reset simulation, then C0's bench at 1.0 ns and C0 through placement with its floorplan check and early sign-off, then D0's bench and mutants and D0 through placement with its floorplan check and early sign-off, then D1's bench and mutants, in 1,008 s from a clean clone of commit bc1dd84 in run r38 |
 | `make bench` | Every bench run in Verilator, in the four-state simulator, and from a random start state |
 | `make equiv-synth`, `make equiv-placed` | Equivalence of a netlist with the RTL |
 | `make synth` ... `make gds` | The flow by stage, under `build/flow`, each stage restarting from the one that changed |
