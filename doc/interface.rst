@@ -385,10 +385,11 @@ Update commands
 Software fills the staging registers and writes ``CMD``. The block then holds ``STATUS.busy`` until the command
 has finished, sets ``IRQ_STATUS.update_done`` or ``IRQ_STATUS.update_error``, and clears ``busy`` in the same
 ``clk_ctrl`` cycle. Each SRAM write takes one lookup slot (``lkup_ready`` low for one cycle). ``busy`` falls at most
-548 ``clk_core`` cycles after the ``CMD`` write is accepted for a node command, 10 for a DP word and 30 for a set.
+554 ``clk_core`` cycles after the ``CMD`` write is accepted for a node command, 10 for a DP word and 30 for a set.
 When a control reset has cut a command with an SRAM write in flight, the next command first waits for that write,
 so these figures then count from 22 ``clk_core`` cycles after the edge at which the reset took effect, if that is
-later than the ``CMD`` write.
+later than the ``CMD`` write. When the core reset takes effect while ``busy`` is set, ``busy`` instead falls at most
+4 ``clk_core`` cycles after that edge.
 
 .. list-table::
    :header-rows: 1
