@@ -412,9 +412,9 @@ in D0).
 
 A node command ends in ``update_error`` with no SRAM written when ``level`` is 0 or over 9, or when a leaf block is
 written and ``leaf_base`` is not a multiple of 4 or ``leaf_base`` + *r* is over the leaf count (4,096, or 8,192 in
-D0). A command is also ended with ``update_error`` when the core enters reset while it is busy (see Ordering for
-the writes that stay). When the command ends and the core reset is seen in the same ``clk_ctrl`` cycle,
-``update_error`` is set and ``update_done`` is not.
+D0). A command is also ended with ``update_error``, and without ``update_done``, when the core reset takes effect
+while it is busy and at least two ``clk_core`` cycles before ``busy`` would fall without the reset. A reset at the
+last ``clk_core`` edge before that leaves the command's own outcome (see Ordering for the writes that stay).
 
 Software makes a change safe for lookups in flight by writing the new leaves to a free block before it rewrites
 the node that points to them, and by rewriting a node before the parent that points to it.
@@ -452,8 +452,8 @@ Ordering
    * - ``rst_core_n`` during a command
      - The command stops. A write stays if ``lkup_ready`` fell for its slot at least 1 (DP word), 2\ *L* (node at
        level *L*), 20 (leaf word) or 22 (set) ``clk_core`` cycles before the edge at which the core reset takes
-       effect, and a later one is lost. The control side drops the request, sets ``update_error`` and clears
-       ``busy``. No command restarts by itself.
+       effect, and a later one is lost. The control side drops the request and ends the command as Update
+       commands gives. No command restarts by itself.
    * - ``rst_ctrl_n`` during a command
      - The request falls with the reset. The core finishes the SRAM write in flight, if any, makes no further write,
        and no interrupt status is set.
